@@ -1,0 +1,654 @@
+Kecapi-HSE plan
+===============
+
+Kecapi-HSE is an eight-lane NAT64 header-swap engine in ASAP7, clocked at
+1.06 GHz (0.943 ns). It sits between the parser to the north and the traffic
+manager to the south as a 3.5:1 strip. The top (``hse_top``) takes two 256-bit
+segments a cycle, dispatches each packet to one of ``LANES`` identical lanes
+(``hse_lane``, instances ``u_lane_0`` to ``u_lane_7``), and merges the lanes'
+output back into one stream in dispatch order. Each lane rewrites the L3 header,
+updates the L4 checksum and shifts the payload against the new header, which is
+20 bytes longer or shorter. The lane is a hardened partition with four
+64x256 single-port SRAMs, placed ``LANES`` times.
+
+The ports, formats, registers and the rules that a testbench checks are given in
+interface.rst and are not repeated here.
+
+Data flow
+---------
+
+A packet enters through ``hse_ingress``, which registers the bus and keeps each
+packet in its own place, so a beat can end one packet in segment 0 and start the
+next in segment 1. ``hse_dispatch`` makes one decision a cycle, either a fresh
+packet or the head of the recirculation FIFO, and names the lane. It also writes
+the lane number into the egress order list. ``hse_broadcast`` carries the fresh
+beat, a lane select per segment and the metadata from the centre of the north
+band to every lane in one register stage. Recirculated passes travel on their
+own 256-bit path with their own select.
+
+In the lane, ``hse_lane_in`` takes the selected segments and realigns a packet
+that starts in segment 1. ``hse_parser`` finds the L3 offset behind up to two VLAN
+tags, the IP version and header length, the L4 protocol and the checksum
+position. ``hse_builder`` builds the new header from the metadata and the prefix
+table, patches the ethertype, ports, ICMP type and code and the L4 checksum in
+place, and decides drop or recirculation. ``hse_shift_bank`` splices the new
+header into the beat stream, which is a byte rotation over two beats.
+``hse_skid`` holds the output in its four SRAMs, or bypasses them when it is empty
+and the egress is ready. ``hse_lane_out`` answers each pass on ``out_*`` with a
+packet or a token, and sends first passes of ICMP errors on ``rc_*``.
+
+``hse_recirc`` collects the lanes' recirculation output on one shared bus, a
+select chain toward the centre, into a cut-through FIFO. ``hse_egress_merge``
+packs the lanes' answers into the two egress segments in order-list order.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - unit
+     - level
+     - job
+   * - ``hse_ingress``
+     - top
+     - ingress register and two-beat skid (``ing_tready`` is registered), ICMP
+       error flag from the first beat
+   * - ``hse_dispatch``
+     - top
+     - lane choice, reuse timing, fresh against recirculated, order list writes
+   * - ``hse_broadcast``
+     - top
+     - fresh beat to all lanes, one register stage each way from the centre
+   * - ``hse_recirc``
+     - top
+     - recirculation bus, grant and credit, FIFO, path to the source lane
+   * - ``hse_egress_merge``
+     - top
+     - order list, chain merge with a one-segment carry, egress register
+   * - ``hse_tap``, ``hse_bist_ctrl``, ``hse_ring_node``, ``hse_reset_sync``
+     - top
+     - TAP and mode, BIST start and status, top ring node, reset synchronizers
+   * - ``hse_lane_in``, ``hse_parser``, ``hse_builder``
+     - lane
+     - front chain up to the splice interface
+   * - ``hse_shift_bank``, ``hse_skid``, ``hse_lane_out``
+     - lane
+     - splice, skid SRAMs (``u_sram_s0_even``, ``u_sram_s0_odd``,
+       ``u_sram_s1_even``, ``u_sram_s1_odd``), output, room flag and counters
+   * - ``hse_ring_node``, ``hse_mbist``
+     - lane
+     - lane ring node, March C- engine
+
+Pipeline and latency
+--------------------
+
+Every lane port is registered inside the lane, and every top signal toward a lane
+leaves a top register, so a path across the partition boundary is a single wire
+between two flops. We budget 0.30 ns of the 0.943 ns cycle inside the lane on
+each side of a port and leave the rest to the top, which needs it for up to
+450 um of repeated wire from the centre to the outer lanes.
+
+The first-beat latency of an isolated one-pass packet is counted from the edge at
+which its first segment is taken on ingress to the edge at which its first
+segment is taken on egress:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14
+
+   * - stage
+     - cycles
+   * - ingress register
+     - 1
+   * - dispatch decision
+     - 1
+   * - broadcast
+     - 1
+   * - lane input and realignment
+     - 1
+   * - parser
+     - 2
+   * - builder and checksum
+     - 2
+   * - shift bank
+     - 2
+   * - wait for the third segment, or for realignment
+     - 1
+   * - skid bypass and lane output
+     - 2
+   * - egress merge (two chain stages) and output register
+     - 3
+   * - total
+     - 16
+
+A shrinking packet needs input bytes 0 to 83, which is three segments, to fill
+its first 64-byte output beat. When the packet starts in segment 0, the third
+segment is segment 0 of the next beat, one cycle later, and that is the wait row.
+When it starts in segment 1, the realigned first beat is formed from segment 1 of
+the first beat and segment 0 of the second, and would itself be a cycle late. The
+lane then carries segment 1 of the second beat alongside the realigned first
+beat, so the shift bank has all three segments at once, and the realignment
+cycle takes the place of the wait. Without this the segment-1 case takes 17
+cycles. A growing packet needs only two segments, so it waits at most for the
+realignment. Every case therefore uses the wait row at most once.
+
+An ICMP error takes two passes. The first reaches the lane output after 13
+cycles. From ``rc_req`` to the second pass entering the lane takes about 7
+cycles (grant register, lane segment, two chain registers, FIFO, dispatch, path
+register), and the second pass then needs 13 more plus two cycles to gather three
+segments from a 256-bit path. With up to 8 cycles of waiting for the source lane
+this gives the bound of 40 cycles (TBC) stated in interface.rst.
+
+Dispatch and the room flag
+--------------------------
+
+The dispatcher times lane reuse itself. A lane gets a pass no sooner than 8 cycles
+after its previous one and not before the previous packet's last beat has been
+broadcast. The lane's ``in_room`` flag reports only skid space.
+
+The flag has a round trip of 4 cycles: the lane's ``in_room`` register, the top's
+register, the dispatch decision and the broadcast register. A pass decided at edge
+d is on the lane's ``in_*`` from edge d + 1. The next pass to that lane can be
+decided no earlier than edge d + 8, on a flag that the lane registered at edge
+d + 6. The lane therefore has until the 5th edge after the pass appears to count
+it. We require the 4th, to leave a cycle for the lane's input register. Because
+the round trip is shorter than the reuse time, no pass can arrive on a flag that
+did not count the pass before it, and the flag needs no margin for passes in
+flight.
+
+Each lane's skid holds 128 beats (two 64-word macros per segment). A fresh pass
+commits 25 beats when it starts (1,546 bytes, the largest output), and the
+commitment shrinks to the real size once the builder knows it. An ICMP or ICMPv6
+pass also reserves 21 beats for a second pass until the builder knows whether it
+recirculates. The largest second pass starts from 1,274 bytes and can grow by
+20 in the IPv4-to-IPv6 direction, so it leaves at up to 1,294 bytes, which is 21
+beats rather than the 20 beats of its input. ``in_room`` is high while the free
+space, after commitments and reserves, is at least 46 beats, and while two of
+the lane's 8 (TBC) pass records are free. The records bound the passes a lane
+holds, and with them the order list, which has 32 (TBC) entries of 3 bits, some
+of them kept for second passes so that fresh traffic cannot fill it.
+
+Recirculation
+-------------
+
+The lanes share one recirculation bus. The top gives ``rc_grant`` to one
+requesting lane at a time, round robin by pass, and grants a segment only when
+the FIFO has room for it, counting the segments already granted. The credit loop
+is grant register, lane segment register, two chain registers and the FIFO
+write, about 5 cycles. The FIFO holds 4 segments (TBC), so the bus carries
+somewhat less than a segment a cycle, which is still far above the 3 segments per
+8 passes of the workload mix. The FIFO cuts through, so the head may be
+dispatched once its first segment has arrived, and the gaps that the credit
+leaves inside a pass are allowed on ``in_rc_*``.
+
+The largest recirculated pass is an ICMPv6 Packet Too Big of 1,294 bytes at
+ingress. After its first pass it is 1,274 bytes, 40 segments or 20 beats, and
+its second pass sets the lane's 21-beat reserve as described above.
+
+Forward progress
+~~~~~~~~~~~~~~~~
+
+A second pass goes back to the lane that sent its first pass, into the space
+reserved for it. The FIFO entry carries the source lane, and the dispatcher sends
+the head there as soon as that lane's reuse timing allows. While a head waits,
+its lane gets no fresh packet, so fresh traffic cannot keep pushing the lane's
+reuse time forward.
+
+The architecture had the dispatcher keep one free lane for the recirculated head
+instead. That fails with in-order egress. Let every lane hold ordinary packets
+behind a small ICMP error. A first pass answers with a token only after it has
+left on ``rc_*``, and it cannot leave while the FIFO is full. The order list waits
+for that token, so no lane drains its skid, no lane regains room, and the FIFO
+head finds no lane. The reserve breaks the loop. The head always has space in its
+source lane, the FIFO always drains, credits return, and the first pass's token
+retires its entry. The second pass gets a new order entry at its own dispatch, so
+the order list never waits on an entry that waits on itself.
+
+Every dispatched pass gets an order entry, and the lane answers every pass in its
+own pass order with either a packet or one ``out_skip`` token. The entry is
+therefore written before anyone knows whether the pass will produce output, which
+is needed because the ICMP type may lie beyond the first beat and a zero UDP
+checksum is found after dispatch.
+
+Egress merge
+------------
+
+The merge is a segment-wise select chain from each end of the strip toward the
+root at the centre, registered every second lane. Each stage may insert its
+lane's segments into the stream only when the order-list head names its lane,
+and carries one segment across so that a packet can end in segment 0 and the
+next start in segment 1 of the same beat. That is how a three-segment packet
+leaves one per 1.5 cycles. ``out_ready`` comes from a register, so each lane's
+stage holds two beats and lowers ``out_ready`` when it holds a beat that is not
+the head's. Packets never interleave.
+
+Throughput
+----------
+
+We count the cycles per eight passes of the workload mix at each bottleneck. The
+mix holds six 64-byte packets and one minimum ICMP error (70 bytes for ICMPv4,
+110 bytes for ICMPv6) taken twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - per 8 passes
+     - grow (IPv4 to IPv6)
+     - shrink (IPv6 to IPv4)
+   * - ingress segments
+     - 6 x 2 + 3 = 15, 7.5 cycles
+     - 6 x 2 + 4 = 16, 8 cycles
+   * - recirculated segments
+     - 3 (90 bytes), 3 cycles
+     - 3 (90 bytes), 3 cycles
+   * - dispatch decisions
+     - 8 cycles
+     - 8 cycles
+   * - lane time, 8 x 8 / ``LANES``
+     - 8, 9.1 or 10.7 cycles
+     - 8, 9.1 or 10.7 cycles
+   * - egress segments
+     - 6 x 3 + 4 = 22, 11 cycles
+     - 6 x 2 + 3 = 15, 7.5 cycles
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``LANES``
+     - grow, cycles per 1,000 passes
+     - shrink, cycles per 1,000 passes
+     - shrink limit (8,000 / ``LANES``)
+   * - 8
+     - 1,375
+     - 1,000
+     - 1,000
+   * - 7
+     - 1,375
+     - 1,143
+     - 1,143
+   * - 6
+     - 1,375
+     - 1,333
+     - 1,333
+
+The grow mix is bound by egress at every lane count and leaves 8% against
+1,500. The shrink mix is bound by lane time, and that bound equals the limit at
+every lane count, so the shrink target has no margin at all. At eight lanes
+ingress and dispatch are saturated as well. The dispatcher must never leave an
+eligible lane idle while a packet or a head waits. In steady state exactly one
+lane becomes eligible each cycle, and a head simply takes its lane's turn, so the
+rotation loses no slot. The bench measures in steady state and must not count
+the start-up.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - clock
+     - func
+     - bist
+     - shift
+     - capture
+   * - ``clk``
+     - 0.943 ns
+     - 0.943 ns
+     - 10 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 4.0 ns
+     - 4.0 ns
+     - 10 ns
+     - 10 ns
+   * - ``tck``
+     - 20 ns
+     - 20 ns
+     - 20 ns
+     - 20 ns
+
+The three clocks are asynchronous to each other in func and bist. Every crossing
+goes through ``hse_sync`` or the ring node handshake, and the crossings are bounded
+by ``set_max_delay`` rather than cut. In shift the tester drives ``clk`` and
+``ring_clk`` in phase and the SDC times them together. In capture the test
+program pulses only one of the two clocks in each capture cycle, and the SDC keeps
+them asynchronous as in func. Two independent clock pins captured on the same
+edge would leave only the 8 ps hold uncertainty against their skew across the
+crossings. ``tck`` is asynchronous in every mode. The TAP is not scanned, since it
+holds the mode while the chains shift. One SDC set is written per mode, and case
+analysis on the TAP mode outputs selects it.
+
+``clk`` enters at the north centre and is balanced to each lane's clock pin along
+the north band. Inside the lane the macros' clock pins are taken early from the
+tree, which spends part of the read path's slack (read data at about 240 ps with
+the 10% derate) on the macros' 50 ps input hold, so that no delay cells are needed
+on their 1,056 inputs. ``ring_clk`` follows the ring from the west. ``tck`` stays
+in the west block. All SRAM figures rest on the typical-only macro model and are
+estimates.
+
+Resets
+------
+
+Each reset pin is synchronized in two stages and pipelined to the lanes. The
+minimum lengths in interface.rst come from the following sums:
+
+* ``rst_n``, 32 ``clk`` cycles. The synchronizer takes up to 3 and one
+  distribution register brings the reset to the top units and every lane in the
+  same cycle. The rest covers the nodes' reload of the configuration, which runs
+  while the reset is asserted. A reload is one handshake, a request synchronized
+  into ``ring_clk`` and the data and acknowledge back, about 5 ``ring_clk``
+  cycles (20 ns, 21 ``clk`` cycles) at 250 MHz.
+* ``ring_rst_n``, 16 ``ring_clk`` cycles. The synchronizer takes up to 3 and one
+  register brings the reset to every node. The clk side of every handshake sees
+  the ring side reset through its own synchronizer, which needs 3 ``clk``
+  cycles, far less than the 64 ns of the reset.
+* First ring word on the 8th edge after release. Every node leaves reset at most
+  4 edges after release, so a word taken at the 8th edge meets no node in reset,
+  and the margin covers the return registers.
+
+Because the reload runs inside the core reset, the first packet after it already
+uses the programmed configuration, and ``ing_tready`` needs no extra wait.
+
+A change of the synchronized mode holds ``dp_rst`` for 16 cycles. That covers the
+datapath reset pipeline and stops a BIST run, while counters, configuration and
+BIST results stay out of it.
+
+Register ring timing
+--------------------
+
+A node registers the ring once, so hop counting and the read data replacement
+both happen in the node's own register. A write's copy into ``clk`` is a toggle
+request synchronized into ``clk`` (up to 3 cycles), a capture and acknowledge (1
+cycle), and the acknowledge synchronized back (up to 3 ``ring_clk`` cycles). With
+the request register and the busy clear that is 6 ``ring_clk`` cycles. We state 8
+(TBC) as the busy time, so writes to one node 10 cycles apart, header to header,
+are never refused. ``SNAPSHOT`` uses the same handshake.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane outline is set from the plan's estimate at 54% utilization, counting
+cells, taps and macros over the core:
+
+* cells with scan, tree and repair, about 4,000 um2
+* macros, 4 x 33.25 x 46.8 = 6,224 um2
+* core area, (4,000 + 6,224) / 0.54 = 18,930 um2
+* at 1:2.5, sqrt(18,930 / 2.5) = 87 um wide and 218 um tall
+
+The outline is reset from the trial placement's cell area, not from synthesis.
+
+The four macros stand in one stack on the east edge, in R0, so their pins (all on
+the left edge, on M4) face west into the logic. With 2 um between macros the
+stack is 4 x 46.8 + 3 x 2 = 193.2 um tall and 33.25 um wide. It is centred
+vertically, which leaves about 12 um above and below it for the east pins and the
+routes around it. The logic has a column about 52 um wide west of the stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 22
+
+   * - edge
+     - pins
+     - count
+     - layers
+   * - north
+     - ``in_*`` (589), ``in_rc_*`` (329), ``rc_*`` (331)
+     - 1,249
+     - M3, M5
+   * - south
+     - ``out_*``
+     - 588
+     - M3, M5
+   * - west
+     - ``ring_in_*``, ``scan_in``, ``test_mode``, ``scan_en``, ``bist_*``,
+       resets, ``ring_clk``
+     - 66
+     - M4, M6
+   * - east
+     - ``ring_out_*``, ``scan_out``
+     - 29
+     - M4, M6
+
+The north edge is the crowded one. Spread over the full 87 um on every second
+track of M3 (0.036 um pitch) and M5 (0.048 um pitch) it has room for about 2,110
+pins, so 1,249 use 59%. ``clk`` enters from the north.
+
+Top
+~~~
+
+The top is a strip of 1,050 x 300 um, 3.5:1. The lanes stand in one row with
+12 um channels, including one on each side of the row, between a north band and
+a south band. The bands' heights come from the wires that cross the worst
+vertical cut. Only M2, M4 and M6 run horizontally over the bands, since the lanes
+own M1 to M6 and M8 carries power, and we count on M4 and M6 at 75% use, which
+is (1 / 0.048 + 1 / 0.064) x 0.75 = 27 tracks per um. Every merge is a chain
+toward the centre, so each cut carries one bus of each kind. The counts below
+are from the port widths in ``hse_lane`` and ``hse_top`` at eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14
+
+   * - north band, cut at the centre
+     - wires
+   * - broadcast (``in_data``, ``in_sop``, ``in_eop``, ``in_bytes``, ``in_user``)
+     - 586
+   * - fresh selects, 2 for each of 4 lanes
+     - 8
+   * - recirculated path (``in_rc_data``, sop, eop, bytes, user)
+     - 328
+   * - recirculated selects, 4 lanes
+     - 4
+   * - shared recirculation bus (``rc_data``, valid, sop, eop, bytes, user)
+     - 329
+   * - ``rc_req`` and ``rc_grant``, 4 lanes
+     - 8
+   * - ``in_room``, 4 lanes
+     - 4
+   * - total
+     - 1,267
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14
+
+   * - south band, cut between lanes 0 and 1
+     - wires
+   * - merge chain (512 data, 2 valid, 2 last, 12 byte count, 128 user)
+     - 656
+   * - lane 0 ``out_ready`` and answer status
+     - 2
+   * - BIST results of lanes 1 to 7 to the west block, 7 x 29
+     - 203
+   * - ring return
+     - 17
+   * - reset and test controls
+     - 7
+   * - total
+     - 885
+
+The south cut is worst next to lane 0, because the BIST results of every other
+lane pass it on their way to the west block, while at the centre cut only four
+lanes' results and the merge chain cross (804 wires). The north band needs
+1,267 / 27 = 47 um and the south band 885 / 27 = 33 um. We take 48 um and 34 um,
+so the strip is 48 + 218 + 34 = 300 um tall and 3.5 x 300 = 1,050 um wide.
+
+At eight lanes the row is 8 x 87 + 9 x 12 = 804 um, and the remaining 246 um at
+the west end form the west block (TAP, top ring node, scan ports and lockup
+latches, BIST controller, reset synchronizers). Lane i sits at x = 258 + 99i um.
+At six or seven lanes the strip keeps its size, since the bands fix the height
+and the aspect ratio the width, and the west block takes the rest. The dispatcher
+and the merge root sit above and below the channel between the two middle lanes,
+and the ingress and egress pins are centred on that channel, on the north and
+south edges. Ring, TAP and scan pins are on the west edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Lanes route and power on M1 to M6, with supply pins on M6. The top routes signals
+on M1 to M7 and powers on M7 to M9. M8 and M9 carry power only. Over the lanes the
+top has M7 alone, which carries the clock and the few signals that cross a lane
+vertically.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% of the supply per rail at 1.25 times the worst draw, so 2.4% at
+the workload's power. The two levels' drops add, so we split it as 0.6% in the
+lane and 1.8% at the top. At the slow corner (0.63 V) that is 3.8 mV and
+11.3 mV. The worst draw is sustained 64-byte IPv4-to-IPv6 traffic on every lane,
+measured with the activity of the bench's workload run, plus 3 mW for each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - draw at the workload
+     - lane
+     - top
+   * - logic and clock (estimate, TBC from the workload run)
+     - 10 mW
+     - 20 mW
+   * - macros, 4 x 3 mW
+     - 12 mW
+     -
+   * - total at eight lanes
+     - 22 mW
+     - 196 mW, 311 mA
+
+The lane grid has M1 and M2 rails on every row (0.54 um), M5 straps 0.12 um wide
+and M6 straps 0.288 um wide, each at a 5.4 um pitch, with the supply pins on M6.
+The macros connect from their M4 pins to M5. At 35 mA over 18,930 um2 the load
+is 1.85 uA/um2. The M2 rail between M5 straps (5.4 um, 46 ohm/um) drops about
+0.2 mV, the M5 strap between M6 straps about 0.15 mV, and the M6 strap between
+the top's M7 straps about 0.2 mV, so about 1 mV with vias, against 3.8 mV. The
+margin covers the macros, each of which draws about 5 mA through its own corner
+of the grid.
+
+Bumps sit on a 50 um array, VDD and VSS in a checkerboard, 126 sites over the
+strip and 63 for each net, so about 4.9 mA a VDD bump. The drop analysis is fed
+at the M9 straps under each bump. The top grid has M9 straps 2 um wide under
+every bump column, M8 straps 2 um wide at a 25 um pitch, and M7 straps 1 um wide
+at a 10.8 um pitch that land on the lanes' M6 pins and on the bands' own grid.
+The kit's RC table stops at M7 (about 0.4 ohm per square), and taking M8 and M9
+as no worse, an M7 strap fed from M8 every 25 um drops about 0.6 mV and an M8
+strap between M9 columns 50 um apart about 2.9 mV. The top total of about 4 mV
+leaves margin against 11.3 mV. The flow's analysis replaces these hand figures
+(TBC).
+
+The limit holds in scan shift too. A tester supplies the whole device from its
+own power supply and measures it while a continuous pattern runs (The
+Fundamentals of Digital Semiconductor Testing, chapter 6, IDD Dynamic Current),
+and chain tests shift sequences such as 00110011 through every scan flop
+(chapter 16, What is Scan Testing?). We take the worst case, in which every scan
+flop switches on every shift edge. At 100 MHz with every flop toggling, against
+1.06 GHz with about a quarter of the flops toggling, we expect the shift draw at
+about 40% of the functional draw, macros excluded. The shift check runs with
+that activity rather than relying on the estimate.
+
+Scan
+----
+
+Every flop outside the TAP is an ``SDFHx*`` mux-scan flop. These flops have only
+a QN output, so each flop inverts the scan data, and the chain definition file
+records the polarity of every chain for the test program. They also have no
+asynchronous reset, which is why the RTL resets synchronously outside the TAP. In
+scan mode the reset synchronizers pass their pin straight through
+(``test_mode``), so the tester controls the resets, and every ``hse_clock_gate``
+has its test enable on ``scan_en`` so that gated clocks run during shift.
+
+Each lane has 12 chains and the block has 8 (``scan_in[7:0]``,
+``scan_out[7:0]``). The 12 x ``LANES`` lane chains are dealt over the 8 block
+chains in runs of neighbouring chains, west to east, so that a block chain
+visits one or two adjacent lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - ``LANES``
+     - lane chains
+     - per block chain
+   * - 8
+     - 96
+     - 12 each
+   * - 7
+     - 84
+     - 11 in four chains, 10 in four, and the latter get a top segment one lane
+       chain longer
+   * - 6
+     - 72
+     - 9 each
+
+The top flops fill the top segments so that block chains match within 2%. A lane
+with F flops has chains of F / 12, and a block chain is (12 x ``LANES`` / 8) x F /
+12 plus its top segment. The flop counts come from the first synthesis (TBC). The
+tester's scan memory must hold the longest chain, and the chains shift in
+parallel (The Fundamentals of Digital Semiconductor Testing, chapter 7, DFT and
+ATE Considerations), which is why the lengths are balanced.
+
+A lockup latch (``DLLx1``, clocked by the launching side) sits wherever a chain
+crosses between the top and a lane and wherever it crosses between ``clk`` and
+``ring_clk``. The latch passes a newly launched bit only at the falling edge,
+which gives half a shift period of hold margin across clock trees that are
+balanced separately. The ring-domain flops of each node sit at the tail of one chain, so
+each node adds one latch. The flow stitches the chains by placement with its own
+script, because the stock DFT step adds no lockup latches.
+
+BIST and TAP
+------------
+
+Each lane's ``hse_mbist`` runs March C- on its four macros in parallel at
+1.06 GHz, in mode bist. The start comes from the TAP's BIST_START register, is
+synchronized into ``clk`` by ``hse_bist_ctrl`` and reaches all lanes together.
+``hse_bist_ctrl`` collects done, the fail flags and the first failing addresses
+into the TAP's ``BIST_STATUS`` register and the top's ``BIST_SUMMARY``. The lane
+ring nodes take the same results into their snapshot.
+
+The TAP controller, instruction register, MODE and BIST_START are non-scan flops
+(``DFFASRHQNx1``) cleared asynchronously by ``trst_n``, so with ``trst_n`` low and
+``tck`` parked the block comes up in func, also in four-state simulation. A
+tester may drive TRST, then Run-Test/Idle, then a Shift-IR without losing the
+instruction. The block has no pads, so there is no boundary register, and EXTEST
+and SAMPLE/PRELOAD select BYPASS.
+
+Choice of LANES
+---------------
+
+``LANES`` is set after the first synthesis to bring the projected placed cell
+count nearest 210,000. The projection takes the trial placement's growth over
+synthesis, including tree, hold and repair cells, and the estimates were 24,000
+a lane and 18,000 at the top. The table is filled from the first synthesis and
+the trial placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``LANES``
+     - lane placed cells
+     - top placed cells
+     - projected total
+   * - 8
+     - TBC
+     - TBC
+     - TBC
+   * - 7
+     - TBC
+     - TBC
+     - TBC
+   * - 6
+     - TBC
+     - TBC
+     - TBC
+
+The value whose total lies nearest 210,000 is taken. The throughput section
+shows that every value from 6 to 8 meets both throughput limits.
