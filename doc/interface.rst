@@ -349,7 +349,7 @@ received it:
 
    * - case
      - counter
-   * - IPv4 UDP with checksum 0 (``translate`` = 1, either first or embedded)
+   * - IPv4 UDP with checksum 0 (``translate`` = 1, outer packet only)
      - ``DROP_ZERO_UDP``
    * - IPv4 fragment (MF set or offset not 0)
      - ``DROP_UNSUPPORTED``

@@ -42,4 +42,402 @@ module hse_top
   output logic [7:0]   scan_out
 );
 
+  localparam int RING_RETURN = 2;
+  localparam int STAT_WORDS = 17;
+
+  // TEST ACCESS
+  logic [1:0]                     tap_mode;
+  logic                           tap_bist_start;
+  logic [LANES*BIST_LANE_BITS-1:0] bist_status;
+  logic                           test_mode;
+
+  hse_tap #(
+    .LANES (LANES)
+  ) u_tap (
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .mode        (tap_mode),
+    .bist_start  (tap_bist_start),
+    .bist_status (bist_status)
+  );
+
+  assign test_mode = tap_mode == MODE_SCAN;
+
+  // RESETS
+  logic core_rst;
+  logic ring_rst;
+  logic rst_q;
+  logic dp_rst_q;
+  logic ring_rst_q;
+  logic mode_hold;
+
+  hse_reset_sync u_rst_sync (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst         (core_rst)
+  );
+
+  hse_reset_sync u_ring_rst_sync (
+    .clk         (ring_clk),
+    .rst_n_async (ring_rst_n),
+    .test_mode   (test_mode),
+    .rst         (ring_rst)
+  );
+
+  // One register stage for the top units and one per lane, so that every lane and the top leave
+  // reset in the same cycle.
+  logic [LANES-1:0] lane_rst;
+  logic [LANES-1:0] lane_dp_rst;
+  logic [LANES-1:0] lane_ring_rst;
+
+  always_ff @(posedge clk) begin
+    rst_q <= core_rst;
+    dp_rst_q <= core_rst || mode_hold;
+    for (int l = 0; l < LANES; l++) begin
+      lane_rst[l] <= core_rst;
+      lane_dp_rst[l] <= core_rst || mode_hold;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_q <= ring_rst;
+    for (int l = 0; l < LANES; l++) begin
+      lane_ring_rst[l] <= ring_rst;
+    end
+  end
+
+  // BIST CONTROL
+  logic                 bist_mode;
+  logic                 bist_start;
+  logic [LANES-1:0]     lane_bist_done;
+  logic [LANES*4-1:0]   lane_bist_fail;
+  logic [LANES*24-1:0]  lane_bist_fail_addr;
+  logic [15:0]          bist_summary;
+
+  hse_bist_ctrl #(
+    .LANES (LANES)
+  ) u_bist_ctrl (
+    .clk            (clk),
+    .rst            (rst_q),
+    .mode_tck       (tap_mode),
+    .bist_mode      (bist_mode),
+    .mode_hold      (mode_hold),
+    .bist_start_tck (tap_bist_start),
+    .bist_start     (bist_start),
+    .lane_done      (lane_bist_done),
+    .lane_fail      (lane_bist_fail),
+    .lane_fail_addr (lane_bist_fail_addr),
+    .bist_status    (bist_status),
+    .bist_summary   (bist_summary)
+  );
+
+  // INGRESS
+  logic [511:0] head_data;
+  logic [1:0]   head_valid;
+  logic [1:0]   head_sop;
+  logic [1:0]   head_eop;
+  logic [31:0]  head_end_keep;
+  logic [63:0]  head_user;
+  logic [1:0]   head_take;
+  logic         packet_in;
+
+  hse_ingress u_ingress (
+    .clk           (clk),
+    .rst           (dp_rst_q),
+    .ing_tdata     (ing_tdata),
+    .ing_tkeep     (ing_tkeep),
+    .ing_tlast     (ing_tlast),
+    .ing_tuser     (ing_tuser),
+    .ing_tvalid    (ing_tvalid),
+    .ing_tready    (ing_tready),
+    .head_data     (head_data),
+    .head_valid    (head_valid),
+    .head_sop      (head_sop),
+    .head_eop      (head_eop),
+    .head_end_keep (head_end_keep),
+    .head_user     (head_user),
+    .head_take     (head_take),
+    .packet_in     (packet_in)
+  );
+
+  // DISPATCH
+  logic             rc_head_valid;
+  logic [2:0]       rc_head_lane;
+  logic             rc_end;
+  logic             rc_go;
+  logic [LANES-1:0] lane_room;
+  logic [LANES-1:0] lane_enable;
+  logic             order_valid;
+  logic [2:0]       order_lane;
+  logic [1:0]       order_retire;
+  logic [511:0]     beat_data;
+  logic [1:0]       beat_valid;
+  logic [5:0]       beat_lane;
+  logic [1:0]       beat_sop;
+  logic [1:0]       beat_eop;
+  logic [31:0]      beat_end_keep;
+  logic [63:0]      beat_user;
+
+  hse_dispatch u_dispatch (
+    .clk           (clk),
+    .rst           (dp_rst_q),
+    .head_data     (head_data),
+    .head_valid    (head_valid),
+    .head_sop      (head_sop),
+    .head_eop      (head_eop),
+    .head_end_keep (head_end_keep),
+    .head_user     (head_user),
+    .head_take     (head_take),
+    .rc_head_valid (rc_head_valid),
+    .rc_head_lane  (rc_head_lane),
+    .rc_end        (rc_end),
+    .rc_go         (rc_go),
+    .lane_room     (lane_room),
+    .lane_enable   (lane_enable),
+    .order_valid   (order_valid),
+    .order_lane    (order_lane),
+    .order_retire  (order_retire),
+    .beat_data     (beat_data),
+    .beat_valid    (beat_valid),
+    .beat_lane     (beat_lane),
+    .beat_sop      (beat_sop),
+    .beat_eop      (beat_eop),
+    .beat_end_keep (beat_end_keep),
+    .beat_user     (beat_user)
+  );
+
+  // BROADCAST
+  logic [511:0]       in_data;
+  logic [LANES*2-1:0] in_sel;
+  logic [1:0]         in_sop;
+  logic [1:0]         in_eop;
+  logic [5:0]         in_bytes;
+  logic [63:0]        in_user;
+
+  hse_broadcast u_broadcast (
+    .clk           (clk),
+    .rst           (dp_rst_q),
+    .beat_data     (beat_data),
+    .beat_valid    (beat_valid),
+    .beat_lane     (beat_lane),
+    .beat_sop      (beat_sop),
+    .beat_eop      (beat_eop),
+    .beat_end_keep (beat_end_keep),
+    .beat_user     (beat_user),
+    .in_data       (in_data),
+    .in_sel        (in_sel),
+    .in_sop        (in_sop),
+    .in_eop        (in_eop),
+    .in_bytes      (in_bytes),
+    .in_user       (in_user)
+  );
+
+  // RECIRCULATION
+  logic [LANES*256-1:0] rc_data;
+  logic [LANES-1:0]     rc_valid;
+  logic [LANES-1:0]     rc_sop;
+  logic [LANES-1:0]     rc_eop;
+  logic [LANES*6-1:0]   rc_bytes;
+  logic [LANES*64-1:0]  rc_user;
+  logic [LANES-1:0]     rc_req;
+  logic [LANES-1:0]     rc_grant;
+  logic [255:0]         in_rc_data;
+  logic [LANES-1:0]     in_rc_sel;
+  logic                 in_rc_sop;
+  logic                 in_rc_eop;
+  logic [5:0]           in_rc_bytes;
+  logic [63:0]          in_rc_user;
+
+  hse_recirc u_recirc (
+    .clk         (clk),
+    .rst         (dp_rst_q),
+    .rc_data     (rc_data),
+    .rc_valid    (rc_valid),
+    .rc_sop      (rc_sop),
+    .rc_eop      (rc_eop),
+    .rc_bytes    (rc_bytes),
+    .rc_user     (rc_user),
+    .rc_req      (rc_req),
+    .rc_grant    (rc_grant),
+    .head_valid  (rc_head_valid),
+    .head_lane   (rc_head_lane),
+    .go          (rc_go),
+    .stream_end  (rc_end),
+    .in_rc_data  (in_rc_data),
+    .in_rc_sel   (in_rc_sel),
+    .in_rc_sop   (in_rc_sop),
+    .in_rc_eop   (in_rc_eop),
+    .in_rc_bytes (in_rc_bytes),
+    .in_rc_user  (in_rc_user)
+  );
+
+  // EGRESS MERGE
+  logic [LANES*512-1:0] out_data;
+  logic [LANES*2-1:0]   out_valid;
+  logic [LANES*2-1:0]   out_eop;
+  logic [LANES*6-1:0]   out_bytes;
+  logic [LANES*64-1:0]  out_user;
+  logic [LANES-1:0]     out_skip;
+  logic [LANES-1:0]     out_ready;
+  logic                 packet_out;
+
+  hse_egress_merge u_egress_merge (
+    .clk          (clk),
+    .rst          (dp_rst_q),
+    .order_valid  (order_valid),
+    .order_lane   (order_lane),
+    .order_retire (order_retire),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_eop      (out_eop),
+    .out_bytes    (out_bytes),
+    .out_user     (out_user),
+    .out_skip     (out_skip),
+    .out_ready    (out_ready),
+    .egr_tdata    (egr_tdata),
+    .egr_tkeep    (egr_tkeep),
+    .egr_tlast    (egr_tlast),
+    .egr_tuser    (egr_tuser),
+    .egr_tvalid   (egr_tvalid),
+    .egr_tready   (egr_tready),
+    .packet_out   (packet_out)
+  );
+
+  // COUNTERS
+  logic [31:0] count_in;
+  logic [31:0] count_out;
+  logic [31:0] count_recirc;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      count_in <= '0;
+      count_out <= '0;
+      count_recirc <= '0;
+    end else begin
+      count_in <= count_in + 32'(packet_in);
+      count_out <= count_out + 32'(packet_out);
+      count_recirc <= count_recirc + 32'(rc_go);
+    end
+  end
+
+  // TOP RING NODE
+  logic [15:0]             ring_data [LANES+RING_RETURN+1];
+  logic                    ring_valid [LANES+RING_RETURN+1];
+  logic [15:0]             enable_word;
+  logic [STAT_WORDS*16-1:0] stat;
+
+  always_comb begin
+    stat = '0;
+    stat[0*16 +: 16] = count_in[31:16];
+    stat[1*16 +: 16] = count_in[15:0];
+    stat[2*16 +: 16] = count_out[31:16];
+    stat[3*16 +: 16] = count_out[15:0];
+    stat[4*16 +: 16] = count_recirc[31:16];
+    stat[5*16 +: 16] = count_recirc[15:0];
+    stat[16*16 +: 16] = bist_summary;
+  end
+
+  hse_ring_node #(
+    .CFG_WORDS  (1),
+    .CFG_RESET  (16'h00FF),
+    .STAT_WORDS (STAT_WORDS),
+    .NODE_ID    (16'h5401),
+    .CFG_BASE   (8'h02),
+    .CFG_MASK   (16'h00FF)
+  ) u_ring_node (
+    .ring_clk       (ring_clk),
+    .ring_rst       (ring_rst_q),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_data[0]),
+    .ring_out_valid (ring_valid[0]),
+    .clk            (clk),
+    .rst            (rst_q),
+    .cfg            (enable_word),
+    .stat           (stat)
+  );
+
+  assign lane_enable = enable_word[LANES-1:0];
+
+  // LANES
+  logic [LANES*12-1:0] lane_scan_out;
+
+  for (genvar l = 0; l < LANES; l++) begin : u_lane
+    hse_lane u_lane (
+      .clk            (clk),
+      .rst            (lane_rst[l]),
+      .dp_rst         (lane_dp_rst[l]),
+      .ring_clk       (ring_clk),
+      .ring_rst       (lane_ring_rst[l]),
+      .in_data        (in_data),
+      .in_sel         (in_sel[2*l +: 2]),
+      .in_sop         (in_sop),
+      .in_eop         (in_eop),
+      .in_bytes       (in_bytes),
+      .in_user        (in_user),
+      .in_room        (lane_room[l]),
+      .in_rc_data     (in_rc_data),
+      .in_rc_sel      (in_rc_sel[l]),
+      .in_rc_sop      (in_rc_sop),
+      .in_rc_eop      (in_rc_eop),
+      .in_rc_bytes    (in_rc_bytes),
+      .in_rc_user     (in_rc_user),
+      .out_data       (out_data[512*l +: 512]),
+      .out_valid      (out_valid[2*l +: 2]),
+      .out_eop        (out_eop[2*l +: 2]),
+      .out_bytes      (out_bytes[6*l +: 6]),
+      .out_user       (out_user[64*l +: 64]),
+      .out_skip       (out_skip[l]),
+      .out_ready      (out_ready[l]),
+      .rc_data        (rc_data[256*l +: 256]),
+      .rc_valid       (rc_valid[l]),
+      .rc_sop         (rc_sop[l]),
+      .rc_eop         (rc_eop[l]),
+      .rc_bytes       (rc_bytes[6*l +: 6]),
+      .rc_user        (rc_user[64*l +: 64]),
+      .rc_req         (rc_req[l]),
+      .rc_grant       (rc_grant[l]),
+      .ring_in_data   (ring_data[l]),
+      .ring_in_valid  (ring_valid[l]),
+      .ring_out_data  (ring_data[l+1]),
+      .ring_out_valid (ring_valid[l+1]),
+      .test_mode      (test_mode),
+      .scan_en        (scan_en),
+      .scan_in        (12'd0),
+      .scan_out       (lane_scan_out[12*l +: 12]),
+      .bist_mode      (bist_mode),
+      .bist_start     (bist_start),
+      .bist_done      (lane_bist_done[l]),
+      .bist_fail      (lane_bist_fail[4*l +: 4]),
+      .bist_fail_addr (lane_bist_fail_addr[24*l +: 24])
+    );
+  end
+
+  // RING RETURN
+  // The ring comes back west along the south band in two registers.
+  always_ff @(posedge ring_clk) begin
+    for (int i = 0; i < RING_RETURN; i++) begin
+      if (ring_rst_q) begin
+        ring_valid[LANES+i+1] <= 1'b0;
+      end else begin
+        ring_valid[LANES+i+1] <= ring_valid[LANES+i];
+      end
+      ring_data[LANES+i+1] <= ring_data[LANES+i];
+    end
+  end
+
+  assign ring_out_data = ring_data[LANES+RING_RETURN];
+  assign ring_out_valid = ring_valid[LANES+RING_RETURN];
+
+  // SCAN
+  // Chains are stitched in the flow, so the RTL drives the outputs low and reads no chain input.
+  logic unused_bits;
+
+  assign scan_out = '0;
+  assign unused_bits = ^{scan_in, lane_scan_out, enable_word[15:LANES]};
+
 endmodule
