@@ -66,7 +66,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane_0",
+    "instance": "dut.u_lane[0].u_lane",
     "plusargs": [
       "+test=workload",
       "+test=shrink",
@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "constraints/hse_lane_func.sdc"
+      "constraints/hse_lane/func.sdc"
     ]
   },
   "goal": {

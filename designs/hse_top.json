@@ -92,7 +92,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/hse_top_func.sdc"
+      "constraints/hse_top/func.sdc"
     ]
   },
   "goal": {

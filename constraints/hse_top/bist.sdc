@@ -1,0 +1,37 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+source [file join [file dirname [info script]] mode.sdc]
+set_tap_mode 10
+# Scan stays off outside the scan modes.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] interface.sdc]
+source [file join [file dirname [info script]] scan.sdc]
+
+# CROSSINGS
+# clk and ring_clk are unrelated here. Every crossing ends in a two-stage synchronizer or in
+# data held under a synchronized request, so a bound of one capturing period replaces the check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# No hold check between unrelated clocks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same bound toward the ring domain.
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# No hold check between unrelated clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# TCK CROSSINGS
+# tck is unrelated to the other clocks in every mode. The mode and BIST start bits enter clk through
+# synchronizers, so they are bounded by one clk period.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# No hold check between unrelated clocks.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# BIST status is read only after done is set and no longer changes, so one tck period bounds it.
+set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# No hold check between unrelated clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

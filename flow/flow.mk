@@ -1,0 +1,121 @@
+HSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+HSE_CORES ?= 4
+HSE_STAGE = python3 $(HSE_ROOT)/flow/scripts/stage.py
+
+# The platform sets DONT_USE_CELLS itself, so the list has to come from the command line.
+# DFFHQx4 has no scan twin.
+HSE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+HSE_FLOORPLAN_SCRIPTS = $(HSE_ROOT)/flow/scripts/scan_replace.tcl $(HSE_ROOT)/flow/scripts/tapcell.tcl
+HSE_CTS_SCRIPTS = $(HSE_ROOT)/flow/scripts/post_cts.tcl
+
+# LANE
+LANE_VARIANT ?= base
+LANE_RTL ?= $(addprefix rtl/,hse_pkg.sv hse_lane.sv hse_lane_in.sv hse_parser.sv hse_builder.sv \
+  hse_shift_bank.sv hse_skid.sv hse_lane_out.sv hse_ring_node.sv hse_mbist.sv \
+  hse_sram_64x256.sv hse_clock_gate.sv hse_sync.sv)
+LANE_WORK = $(HSE_ROOT)/build/lane
+LANE_STATE = $(LANE_WORK)/stages/$(LANE_VARIANT)
+LANE_RESULTS = $(LANE_WORK)/results/asap7/hse_lane/$(LANE_VARIANT)
+LANE_SDC = $(LANE_STATE)/hse_lane.sdc
+LANE_CONFIG = $(HSE_ROOT)/flow/lane/config.mk
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HSE_ROOT)/flow/lane/config.mk WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(LANE_VARIANT) \
+  NUM_CORES=$(HSE_CORES) DONT_USE_CELLS='$(HSE_DONT_USE)' HSE_FLOW_DIR=$(HSE_ROOT)/flow \
+  HSE_FLOW_SDC=$(LANE_SDC) HSE_LANE_RTL='$(abspath $(LANE_RTL))'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-views lane-check
+
+# ORFS copies the SDC into its results, so the flow reads a one-line file that sources the
+# repository's constraints by their full path.
+$(LANE_SDC): FORCE
+	@mkdir -p $(@D)
+	@echo 'source $(HSE_ROOT)/constraints/hse_lane/flow.sdc' | cmp -s - $@ || \
+	  echo 'source $(HSE_ROOT)/constraints/hse_lane/flow.sdc' > $@
+
+lane-synth: $(LANE_SDC)
+	$(HSE_STAGE) --hash $(LANE_STATE)/synth.sha256 --result $(LANE_RESULTS)/1_synth.odb \
+	  --inputs $(LANE_RTL) $(wildcard $(HSE_ROOT)/constraints/hse_lane/*.sdc) $(LANE_CONFIG) \
+	  --settings '$(HSE_DONT_USE)' --clean clean_synth --targets synth --make $(LANE_ORFS)
+
+lane-floorplan: lane-synth
+	$(HSE_STAGE) --hash $(LANE_STATE)/floorplan.sha256 --after $(LANE_STATE)/synth.sha256 \
+	  --result $(LANE_RESULTS)/2_floorplan.odb \
+	  --inputs $(wildcard $(HSE_ROOT)/flow/lane/*.tcl) $(HSE_FLOORPLAN_SCRIPTS) $(LANE_CONFIG) \
+	  --clean clean_floorplan --targets do-floorplan --make $(LANE_ORFS)
+
+lane-place: lane-floorplan
+	$(HSE_STAGE) --hash $(LANE_STATE)/place.sha256 --after $(LANE_STATE)/floorplan.sha256 \
+	  --result $(LANE_RESULTS)/3_place.odb --inputs $(LANE_CONFIG) \
+	  --clean clean_place --targets do-place --make $(LANE_ORFS)
+	ln -sf $(LANE_RESULTS)/3_place.odb $(LANE_WORK)/placed.odb
+
+lane-cts: lane-place
+	$(HSE_STAGE) --hash $(LANE_STATE)/cts.sha256 --after $(LANE_STATE)/place.sha256 \
+	  --result $(LANE_RESULTS)/4_cts.odb --inputs $(HSE_CTS_SCRIPTS) $(LANE_CONFIG) \
+	  --clean clean_cts --targets do-cts --make $(LANE_ORFS)
+
+# Timing views are written one corner a session: with both corners loaded, the fast view takes the
+# slow clock to output and hides hold misses at the top. Until the lane is routed, the top starts
+# from views of its placement.
+LANE_VIEW_SOURCE ?= 3_place
+LANE_VIEW_AFTER ?= place
+
+lane-views: lane-$(LANE_VIEW_AFTER)
+	$(foreach corner,slow fast,$(HSE_STAGE) --hash $(LANE_STATE)/views_$(corner).sha256 \
+	  --after $(LANE_STATE)/$(LANE_VIEW_AFTER).sha256 --result $(LANE_RESULTS)/hse_lane_$(corner).lib \
+	  --targets do-generate_abstract --make $(LANE_ORFS) CORNERS=$(corner) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) &&) true
+
+lane-check: lane-place
+	python3 $(HSE_ROOT)/scripts/check_floorplan.py lane --odb $(LANE_RESULTS)/3_place.odb \
+	  --config $(HSE_ROOT)/flow/lane/config.mk --limits $(HSE_ROOT)/signoff/hse_lane.limits.toml
+
+# TOP
+TOP_VARIANT ?= base
+TOP_RTL ?= $(addprefix rtl/,hse_pkg.sv hse_top.sv hse_tap.sv hse_reset_sync.sv hse_bist_ctrl.sv \
+  hse_ingress.sv hse_dispatch.sv hse_broadcast.sv hse_recirc.sv hse_egress_merge.sv \
+  hse_ring_node.sv hse_clock_gate.sv hse_sync.sv hse_lane.sv)
+# Folder with hse_lane.lef and its slow and fast Liberty views.
+TOP_LANE_VIEWS ?= $(LANE_RESULTS)
+TOP_WORK = $(HSE_ROOT)/build/top
+TOP_STATE = $(TOP_WORK)/stages/$(TOP_VARIANT)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/hse_top/$(TOP_VARIANT)
+TOP_SDC = $(TOP_STATE)/hse_top.sdc
+TOP_CONFIG = $(HSE_ROOT)/flow/top/config.mk
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(HSE_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+  NUM_CORES=$(HSE_CORES) DONT_USE_CELLS='$(HSE_DONT_USE)' HSE_FLOW_DIR=$(HSE_ROOT)/flow \
+  HSE_FLOW_SDC=$(TOP_SDC) HSE_TOP_RTL='$(abspath $(TOP_RTL))' HSE_LANE_VIEWS=$(TOP_LANE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-check
+
+$(TOP_SDC): FORCE
+	@mkdir -p $(@D)
+	@echo 'source $(HSE_ROOT)/constraints/hse_top/flow.sdc' | cmp -s - $@ || \
+	  echo 'source $(HSE_ROOT)/constraints/hse_top/flow.sdc' > $@
+
+top-synth: $(TOP_SDC) $(if $(TOP_LANE_VIEWS),lane-views)
+	$(HSE_STAGE) --hash $(TOP_STATE)/synth.sha256 --result $(TOP_RESULTS)/1_synth.odb \
+	  --inputs $(TOP_RTL) $(wildcard $(HSE_ROOT)/constraints/hse_top/*.sdc) $(TOP_CONFIG) \
+	    $(wildcard $(TOP_LANE_VIEWS)/hse_lane*) \
+	  --settings '$(HSE_DONT_USE) $(TOP_LANE_VIEWS)' --clean clean_synth --targets synth --make $(TOP_ORFS)
+
+top-floorplan: top-synth
+	$(HSE_STAGE) --hash $(TOP_STATE)/floorplan.sha256 --after $(TOP_STATE)/synth.sha256 \
+	  --result $(TOP_RESULTS)/2_floorplan.odb \
+	  --inputs $(wildcard $(HSE_ROOT)/flow/top/*.tcl) $(HSE_FLOORPLAN_SCRIPTS) $(TOP_CONFIG) \
+	  --clean clean_floorplan --targets do-floorplan --make $(TOP_ORFS)
+
+top-place: top-floorplan
+	$(HSE_STAGE) --hash $(TOP_STATE)/place.sha256 --after $(TOP_STATE)/floorplan.sha256 \
+	  --result $(TOP_RESULTS)/3_place.odb --inputs $(TOP_CONFIG) \
+	  --clean clean_place --targets do-place --make $(TOP_ORFS)
+	ln -sf $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+
+top-check: top-place
+	python3 $(HSE_ROOT)/scripts/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb \
+	  --config $(HSE_ROOT)/flow/top/config.mk --limits $(HSE_ROOT)/signoff/hse_top.limits.toml
+
+.PHONY: FORCE
+FORCE:

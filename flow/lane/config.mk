@@ -1,0 +1,48 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hse_lane
+export DESIGN_NICKNAME = hse_lane
+
+export VERILOG_FILES = $(HSE_LANE_RTL)
+export SDC_FILE = $(HSE_FLOW_SDC)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+# The first flavour gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# CORNERS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Outline at 54% with macros from the first synthesis: 12,230 um2 of cells, 20% more for scan, repair and
+# the tree, and 6,224 um2 of macros give 38,800 um2 of core, about 124 x 311 um at 1:2.5. The plan's
+# 87 x 218 um assumed 4,000 um2 of cells. The trial placement's cell area sets the next outline.
+export DIE_AREA = 0 0 126.36 313.20
+export CORE_AREA = 1.08 1.08 125.28 312.12
+export FOOTPRINT_TCL = $(HSE_FLOW_DIR)/lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(HSE_FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(HSE_FLOW_DIR)/lane/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(HSE_FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(HSE_FLOW_DIR)/lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HSE_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15

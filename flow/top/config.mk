@@ -1,0 +1,48 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hse_top
+export DESIGN_NICKNAME = hse_top
+
+export VERILOG_FILES = $(HSE_TOP_RTL)
+export SDC_FILE = $(HSE_FLOW_SDC)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+# Until the lane has its own views, synthesis keeps it as an empty box with its ports.
+export SYNTH_BLACKBOXES = $(if $(HSE_LANE_VIEWS),,hse_lane)
+
+# CORNERS
+# The lane's abstract and its timing views at both corners.
+export ADDITIONAL_LEFS = $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane.lef)
+export ADDITIONAL_LIBS = $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_slow.lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_fast.lib)
+
+# FLOORPLAN
+# A 3.5:1 strip. The lane row and its channels take 784 um, the west block the rest.
+export DIE_AREA = 0 0 1049.76 300.24
+export CORE_AREA = 2.16 2.16 1047.60 298.08
+export FOOTPRINT_TCL = $(HSE_FLOW_DIR)/top/pins.tcl
+export POST_FLOORPLAN_TCL = $(HSE_FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(HSE_FLOW_DIR)/top/lanes.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(HSE_FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(HSE_FLOW_DIR)/top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HSE_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,651 @@
+// POWER-UP
+task automatic power_up();
+  int waited;
+  rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  trst_n = 1'b0;
+  #(TCK_PERIOD * 1.5);
+  trst_n = 1'b1;
+  ring_wait(RING_RST_MIN_CYCLES + 4);
+  @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+  wait_cycles(RST_MIN_CYCLES + 8);
+  @(negedge clk);
+  rst_n = 1'b1;
+  clear_counts();
+
+  waited = 0;
+  while (ing_tready !== 1'b1 && waited < 200) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (ing_tready !== 1'b1) bench_error("ing_tready never rose after reset");
+  ring_wait(RING_FIRST_EDGE);
+  tap_reset_by_tms();
+endtask
+
+// BACKGROUND TRAFFIC
+int background[$];
+bit background_on = 1'b0;
+
+task automatic make_background(input int count, input int shortest, input int longest);
+  for (int i = 0; i < count; i++) background.push_back(make_passthrough($urandom_range(longest, shortest)));
+endtask
+
+task automatic start_background();
+  background_on = 1'b1;
+  fork
+    begin
+      while (background_on) begin
+        @(posedge clk);
+        if (send_queue.size() < 4) send_queue.push_back(background[$urandom_range(background.size() - 1)]);
+      end
+    end
+  join_none
+endtask
+
+task automatic stop_background();
+  background_on = 1'b0;
+  @(posedge clk);
+endtask
+
+function automatic string case_names(input string default_names);
+  string names;
+  names = default_names;
+  void'($value$plusargs("cases=%s", names));
+  return names;
+endfunction
+
+// RATE
+task automatic test_rate(input bit shrink);
+  int packets[$];
+  int repeats;
+  int first;
+  int last;
+  int figure;
+  load_case_list(case_names(shrink ? "shrink" : "workload"), packets);
+  if (packets.size() == 0) return;
+  repeats = (600 + packets.size() - 1) / packets.size();
+  void'($value$plusargs("repeat=%d", repeats));
+
+  for (int r = 0; r < repeats; r++) send_all(packets);
+  wait_drain();
+
+  // Steady state is taken from the middle half of the run
+  if (accept_cycles.size() < 16) begin
+    bench_error("too few packets to measure the rate");
+    return;
+  end
+  first = accept_cycles.size() / 4;
+  last = 3 * accept_cycles.size() / 4;
+  figure = cycles_per_kpass(first, last);
+  $display("%0d packets, %0d cycles from first to last accepted", accept_cycles.size(), accept_cycles[$] - accept_cycles[0]);
+  if (shrink) $display("FIGURE shrink_cycles_per_kpass %0d", figure);
+  else $display("FIGURE grow_cycles_per_kpass %0d", figure);
+  check_counters();
+endtask
+
+// LATENCY
+// A packet is made to start in segment 1 by a 96-byte frame ahead of it, which ends in segment 0.
+task automatic send_isolated(input int packet, input bit start_seg1);
+  if (start_seg1) send_queue.push_back(make_passthrough(96));
+  send_queue.push_back(packet);
+  wait_drain();
+  wait_cycles(8);
+endtask
+
+task automatic test_latency();
+  int packets[$];
+  int sizes[$] = '{60, 61, 63, 64, 65, 80, 95, 96, 97, 127, 128, 129, 159, 160, 161, 192, 193, 255, 256, 257,
+                   383, 384, 385, 511, 512, 513, 767, 1023, 1024, 1025, 1279, 1294, 1500, 1518, 1522, 1525, 1526};
+  load_case_list(case_names("sizes"), packets);
+  check_latency = 1'b1;
+
+  foreach (packets[i]) begin
+    send_isolated(packets[i], pool[packets[i]].start_seg1);
+    if (!is_two_pass(packets[i])) send_isolated(packets[i], !pool[packets[i]].start_seg1);
+  end
+  foreach (sizes[i]) begin
+    int packet;
+    packet = make_passthrough(sizes[i]);
+    send_isolated(packet, 1'b0);
+    send_isolated(packet, 1'b1);
+  end
+
+  $display("worst ICMP error first-beat latency %0d cycles (limit %0d)", worst_two_pass_latency, TWO_PASS_LATENCY_MAX);
+  $display("FIGURE latency_cycles %0d", worst_latency);
+  check_latency = 1'b0;
+  check_counters();
+endtask
+
+// ICMP ERRORS AND DROPS
+task automatic test_errors();
+  int packets[$];
+  int repeats;
+  bit largest;
+  bit zero_udp;
+  repeats = 3;
+  void'($value$plusargs("repeat=%d", repeats));
+  load_case_list(case_names("errors"), packets);
+  largest = 1'b0;
+  zero_udp = 1'b0;
+  foreach (packets[i]) begin
+    if (is_two_pass(packets[i]) && pool[packets[i]].in_length == 1294) largest = 1'b1;
+    if ((pool[packets[i]].flags & FLAG_ZERO_UDP) != 0) zero_udp = 1'b1;
+  end
+  if (!largest) bench_error("the error cases hold no 1,294-byte two-pass Packet Too Big");
+  if (!zero_udp) bench_error("the error cases hold no zero-checksum UDP packet");
+
+  for (int r = 0; r < repeats; r++) send_all(packets);
+  wait_drain(4000);
+  check_counters();
+endtask
+
+// SMALL FRAMES UNDER BACKPRESSURE
+task automatic test_small();
+  int packets[$];
+  int mixed[$];
+  load_case_list(case_names("small"), packets);
+  for (int i = 0; i < 160; i++) packets.push_back(make_passthrough($urandom_range(96, 65)));
+  for (int i = 0; i < 3 * packets.size(); i++) mixed.push_back(packets[$urandom_range(packets.size() - 1)]);
+
+  ready_percent = 100;
+  stall_percent = 0;
+  send_all(mixed[0 : mixed.size() / 3 - 1]);
+  wait_drain();
+
+  // Random ready with long stalls
+  ready_percent = 60;
+  stall_percent = 1;
+  send_all(mixed[mixed.size() / 3 : mixed.size() - 1]);
+  wait_drain(2000);
+  ready_percent = 100;
+  stall_percent = 0;
+  check_counters();
+endtask
+
+// RESETS
+task automatic read_lane_pkt_in(output logic [31:0] counts [LANES]);
+  ring_frame_t sent[$];
+  ring_frame_t returned[$];
+  ring_write(HOP_BROADCAST, REG_SNAPSHOT, 16'h0000);
+  for (int lane = 0; lane < LANES; lane++) begin
+    sent.push_back({ring_header(OP_READ, 4'(lane + 1), REG_PKT_IN), 16'h0000});
+    sent.push_back({ring_header(OP_READ, 4'(lane + 1), REG_PKT_IN + 8'd1), 16'h0000});
+  end
+  ring_exchange(sent, returned);
+  for (int lane = 0; lane < LANES; lane++) counts[lane] = {returned[2 * lane].data, returned[2 * lane + 1].data};
+endtask
+
+// Back-to-back 64-byte frames keep every enabled lane busy, since a lane is reused only every 8 cycles.
+task automatic burst_and_lanes(input int count, output logic [31:0] delta [LANES]);
+  logic [31:0] earlier [LANES];
+  logic [31:0] later [LANES];
+  int packet;
+  read_lane_pkt_in(earlier);
+  packet = make_passthrough(64);
+  for (int i = 0; i < count; i++) send_queue.push_back(packet);
+  wait_drain();
+  read_lane_pkt_in(later);
+  for (int lane = 0; lane < LANES; lane++) delta[lane] = later[lane] - earlier[lane];
+endtask
+
+task automatic check_lane_use(input logic [7:0] enable, input logic [31:0] delta [LANES], input bit expect_spread);
+  int others;
+  others = 0;
+  for (int lane = 0; lane < LANES; lane++) begin
+    if (!enable[lane] && delta[lane] != 0)
+      bench_error($sformatf("lane %0d took %0d packets with LANE_ENABLE %h", lane, delta[lane], enable));
+    if (lane > 1 && enable[lane]) others += delta[lane];
+  end
+  if (expect_spread && others == 0) bench_error($sformatf("no packet reached lanes 2 and up with LANE_ENABLE %h", enable));
+endtask
+
+task automatic core_reset(input int length);
+  @(posedge clk);
+  #($urandom_range(900) * clk_period / 1000.0);
+  rst_n = 1'b0;
+  disturbance_begin();
+  wait_cycles(length);
+  #($urandom_range(900) * clk_period / 1000.0);
+  rst_n = 1'b1;
+  disturbance_end();
+  clear_counts();
+endtask
+
+task automatic ring_reset(input int length);
+  @(posedge ring_clk);
+  #($urandom_range(900) * RING_PERIOD / 1000.0);
+  ring_rst_n = 1'b0;
+  ring_wait(length);
+  @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+endtask
+
+// First frames at the first edge that may take them: the top node, then the farthest lane.
+task automatic ring_first_access();
+  ring_frame_t sent[$];
+  ring_frame_t returned[$];
+  ring_wait(RING_FIRST_EDGE - 1);
+  sent.push_back({ring_header(OP_READ, 4'(TOP_HOP), REG_ID), 16'h0000});
+  sent.push_back({ring_header(OP_READ, 4'(LANES), REG_ID), 16'h0000});
+  ring_exchange(sent, returned);
+  if (returned[0].data != TOP_ID || returned[1].data != LANE_ID)
+    bench_error($sformatf("first ring reads after ring reset gave %h %h", returned[0].data, returned[1].data));
+endtask
+
+// The first packet after a core reset goes in on the first cycle of ing_tready.
+task automatic check_first_accept();
+  int first_ready;
+  int index;
+  int released;
+  index = accept_cycles.size();
+  released = cycle;
+  wait (ing_tready === 1'b1);
+  @(negedge clk);
+  first_ready = cycle;
+  if (first_ready - released > READY_AFTER_RESET + 1)
+    bench_error($sformatf("ing_tready rose %0d cycles after rst_n", first_ready - released));
+  wait_cycles(4);
+  if (accept_cycles.size() <= index || accept_cycles[index] != first_ready)
+    bench_error($sformatf("no packet taken on the first ing_tready cycle %0d", first_ready));
+endtask
+
+task automatic tap_check_bypass_kept();
+  tap_check_bypass("instruction kept over another reset");
+endtask
+
+task automatic test_resets();
+  logic [31:0] delta [LANES];
+  logic [31:0] earlier [LANES];
+  logic [31:0] later [LANES];
+  logic [7:0] mask;
+  int sweep_step;
+  int sweep_cycles;
+  sweep_step = 2;
+  sweep_cycles = 48;
+  void'($value$plusargs("sweep_step=%d", sweep_step));
+  void'($value$plusargs("sweep_cycles=%d", sweep_cycles));
+  make_background(48, 60, 260);
+  make_background(4, 1000, 1526);
+
+  // Core reset alone in mid-traffic
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h003C);
+  tap_instruction(IR_BYPASS);
+  start_background();
+  wait_cycles(300);
+  fork
+    begin
+      core_reset(RST_MIN_CYCLES);
+      check_first_accept();
+    end
+    begin
+      wait_cycles(4);
+      ring_expect(TOP_HOP, REG_ID, TOP_ID);
+      ring_expect(LANES, REG_ID, LANE_ID);
+    end
+  join
+  wait_cycles(300);
+  stop_background();
+  wait_drain();
+  check_counters();
+  ring_expect(TOP_HOP, REG_LANE_ENABLE, 16'h003C);
+  burst_and_lanes(48, delta);
+  check_lane_use(8'h3C, delta, 1'b1);
+  check_counters();
+  tap_check_bypass_kept();
+
+  // Ring reset alone in mid-traffic: a write sent during it is ignored
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h0003);
+  read_lane_pkt_in(earlier);
+  start_background();
+  wait_cycles(200);
+  fork
+    ring_reset(RING_RST_MIN_CYCLES);
+    begin
+      ring_wait(RING_RESET_GRACE + 2);
+      ring_tx.push_back({ring_header(OP_WRITE, 4'(TOP_HOP), REG_LANE_ENABLE), 16'h0001});
+    end
+  join
+  ring_first_access();
+  ring_expect(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+  wait_cycles(200);
+  stop_background();
+  wait_drain();
+  burst_and_lanes(48, delta);
+  check_lane_use(8'hFF, delta, 1'b1);
+  check_counters();
+  tap_check_bypass_kept();
+
+  // TAP reset alone in mid-traffic, with TCK parked
+  start_background();
+  wait_cycles(100);
+  @(negedge tck);
+  tck_run = 1'b0;
+  #(7.0);
+  trst_n = 1'b0;
+  #(TCK_PERIOD);
+  trst_n = 1'b1;
+  #(9.0);
+  tck_run = 1'b1;
+  tap_tms(1'b0);
+  tap_check_idcode();
+  wait_cycles(100);
+  stop_background();
+  wait_drain();
+  check_counters();
+
+  // All three at minimum length from a random state
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'($urandom_range(255, 1)));
+  ring_write(HOP_BROADCAST, REG_PREFIX + 8'd11, 16'($urandom));
+  tap_instruction(4'($urandom));
+  start_background();
+  wait_cycles($urandom_range(300, 50));
+  fork
+    begin
+      core_reset(RST_MIN_CYCLES);
+      check_first_accept();
+    end
+    ring_reset(RING_RST_MIN_CYCLES);
+    begin
+      #($urandom_range(30000) / 1000.0);
+      trst_n = 1'b0;
+      #(TCK_PERIOD);
+      trst_n = 1'b1;
+    end
+  join
+  ring_first_access();
+  ring_expect(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+  for (int lane = 1; lane <= LANES; lane++) ring_expect(lane, REG_PREFIX + 8'd11, 16'h0000);
+  tap_tms(1'b0);
+  tap_check_idcode();
+  wait_cycles(200);
+  stop_background();
+  wait_drain();
+  check_counters();
+
+  // Core reset in each cycle of a ring write crossing into clk
+  for (int offset = 0; offset < sweep_cycles; offset += sweep_step) begin
+    ring_frame_t sent[$];
+    ring_frame_t returned[$];
+    mask = (offset % (2 * sweep_step) == 0) ? 8'hF0 : 8'h3C;
+    sent.push_back({ring_header(OP_WRITE, 4'(TOP_HOP), REG_LANE_ENABLE), {8'h00, mask}});
+    fork
+      ring_exchange(sent, returned);
+      begin
+        @(negedge ring_clk);
+        @(negedge ring_clk);
+        wait_cycles(offset);
+        core_reset(RST_MIN_CYCLES);
+      end
+    join
+    if (returned[0].header[9]) bench_error($sformatf("write refused in sweep step %0d", offset));
+    ring_wait(WRITE_SPACING);
+    ring_expect(TOP_HOP, REG_LANE_ENABLE, {8'h00, mask});
+    burst_and_lanes(32, delta);
+    check_lane_use(mask, delta, 1'b1);
+  end
+
+  // Ring reset in each ring cycle of the same write
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h0001);
+  for (int offset = 0; offset < sweep_cycles / 4; offset++) begin
+    ring_frame_t sent[$];
+    ring_frame_t returned[$];
+    sent.push_back({ring_header(OP_WRITE, 4'(TOP_HOP), REG_LANE_ENABLE), 16'h0002});
+    fork
+      ring_tx.push_back(sent[0]);
+      begin
+        @(negedge ring_clk);
+        ring_wait(offset);
+        ring_reset(RING_RST_MIN_CYCLES);
+      end
+    join
+    ring_rx = {};
+    ring_first_access();
+    ring_expect(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+    burst_and_lanes(32, delta);
+    check_lane_use(8'hFF, delta, 1'b1);
+    ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h0001);
+  end
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+  check_counters();
+endtask
+
+// TAP
+task automatic test_tap();
+  logic [3:0] codes[$] = '{IR_EXTEST, IR_SAMPLE, 4'b0011, 4'b0111, 4'b1000, 4'b1001, 4'b1010, 4'b1011,
+                           4'b1100, 4'b1101, 4'b1110, IR_BYPASS};
+  make_background(32, 60, 400);
+
+  // TAP held in reset with TCK parked under traffic
+  start_background();
+  wait_cycles(50);
+  @(negedge tck);
+  tck_run = 1'b0;
+  trst_n = 1'b0;
+  wait_cycles(1500);
+  trst_n = 1'b1;
+  wait_cycles(20);
+  tck_run = 1'b1;
+
+  // TRST, then Run-Test/Idle, then an instruction
+  tap_tms(1'b0);
+  tap_instruction(IR_MODE);
+  tap_check_mode(MODE_FUNC);
+  stop_background();
+  wait_drain();
+
+  // IDCODE later reset by TMS and by instruction
+  tap_reset_by_tms();
+  tap_check_idcode();
+  tap_instruction(IR_IDCODE);
+  tap_check_idcode();
+
+  // BYPASS and codes that select it
+  foreach (codes[i]) begin
+    tap_instruction(codes[i]);
+    tap_check_bypass($sformatf("IR %b", codes[i]));
+  end
+
+  // MODE written and read back, then functional again
+  tap_write_mode(MODE_BIST);
+  tap_check_mode(MODE_BIST);
+  tap_write_mode(MODE_SCAN);
+  tap_check_mode(MODE_SCAN);
+  tap_write_mode(MODE_FUNC);
+  tap_check_mode(MODE_FUNC);
+  wait_cycles(MODE_SETTLE);
+  start_background();
+  wait_cycles(300);
+  stop_background();
+  wait_drain();
+
+  // TRST returns the mode to functional
+  tap_write_mode(MODE_BIST);
+  wait_cycles(MODE_SETTLE);
+  trst_n = 1'b0;
+  #(TCK_PERIOD);
+  trst_n = 1'b1;
+  tap_tms(1'b0);
+  tap_check_mode(MODE_FUNC);
+  wait_cycles(MODE_SETTLE);
+  start_background();
+  wait_cycles(300);
+  stop_background();
+  wait_drain();
+  check_counters();
+endtask
+
+// MODE CHANGES AND BIST
+task automatic run_bist();
+  logic [STATUS_BITS-1:0] status;
+  int polls;
+  bit done;
+  tap_write_bist_start(1'b0);
+  tap_write_bist_start(1'b1);
+  polls = 0;
+  do begin
+    wait_cycles(200);
+    tap_read_bist_status(status);
+    done = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) done &= status[BIST_LANE_BITS * lane];
+    polls++;
+  end while (!done && polls < 40);
+  for (int lane = 0; lane < LANES; lane++) begin
+    logic [BIST_LANE_BITS-1:0] field;
+    field = status[BIST_LANE_BITS * lane +: BIST_LANE_BITS];
+    if (!field[0] || field[4:1] != 0) bench_error($sformatf("lane %0d BIST status %b on good memories", lane, field));
+  end
+  tap_write_bist_start(1'b0);
+endtask
+
+task automatic check_bist_ring(input bit done);
+  ring_write(HOP_BROADCAST, REG_SNAPSHOT, 16'h0000);
+  for (int lane = 1; lane <= LANES; lane++) ring_expect(lane, REG_BIST_STATUS, {done, 15'd0}, 16'h800F);
+  ring_expect(TOP_HOP, REG_BIST_STATUS, {done, 15'd0}, 16'h80FF);
+endtask
+
+task automatic test_mode();
+  int packets[$];
+  string names;
+  names = "";
+  void'($value$plusargs("cases=%s", names));
+  if (names.len() > 0) load_case_list(names, packets);
+  make_background(32, 60, 600);
+  foreach (packets[i]) background.push_back(packets[i]);
+
+  // Drain, switch to BIST, test, switch back
+  start_background();
+  wait_cycles(400);
+  stop_background();
+  wait_drain();
+  check_bist_ring(1'b0);
+  tap_write_mode(MODE_BIST);
+  wait_cycles(MODE_SETTLE);
+  tap_check_mode(MODE_BIST);
+  run_bist();
+  check_bist_ring(1'b1);
+  tap_write_mode(MODE_FUNC);
+  wait_cycles(MODE_SETTLE);
+  start_background();
+  wait_cycles(400);
+  stop_background();
+  wait_drain();
+  check_counters();
+  check_bist_ring(1'b1);
+
+  // Switch without draining, while the lanes hold packets behind a stalled egress
+  ready_force_low = 1'b1;
+  for (int i = 0; i < 12; i++) send_queue.push_back(background[i]);
+  wait (send_queue.size() == 0 && send_packet < 0 && !offer_valid && !accept_pending);
+  wait_cycles(50);
+  disturbance_begin();
+  tap_write_mode(MODE_BIST);
+  wait_cycles(MODE_SETTLE);
+  run_bist();
+  tap_write_mode(MODE_FUNC);
+  wait_cycles(MODE_SETTLE);
+  disturbance_end();
+  counts_known = 1'b0;
+  egress_quiet = 1'b1;
+  ready_force_low = 1'b0;
+  wait_cycles(300);
+  egress_quiet = 1'b0;
+  start_background();
+  wait_cycles(400);
+  stop_background();
+  wait_drain();
+  check_bist_ring(1'b1);
+
+  // Core reset clears the counters and the BIST results
+  core_reset(RST_MIN_CYCLES + 8);
+  wait_cycles(40);
+  check_bist_ring(1'b0);
+  start_background();
+  wait_cycles(200);
+  stop_background();
+  wait_drain();
+  check_counters();
+endtask
+
+// REGISTER RING
+task automatic test_ring();
+  ring_frame_t sent[$];
+  ring_frame_t returned[$];
+  logic [7:0] prefix_bytes [48];
+  logic [7:0] defaults [48];
+  logic [31:0] delta [LANES];
+  int packets[$];
+  string pfx_name;
+
+  // Identity of every node, and frames addressed past the last one
+  for (int hop = 0; hop <= LANES; hop++) sent.push_back({ring_header(OP_READ, 4'(hop), REG_ID), 16'h0000});
+  for (int hop = LANES + 1; hop < 15; hop++) sent.push_back({ring_header(OP_READ, 4'(hop), REG_ID), 16'hBEEF});
+  ring_exchange(sent, returned);
+  for (int hop = 0; hop <= LANES; hop++) begin
+    if (returned[hop].data != (hop == 0 ? TOP_ID : LANE_ID))
+      bench_error($sformatf("node %0d ID reads %h", hop, returned[hop].data));
+  end
+  for (int i = LANES + 1; i < returned.size(); i++) begin
+    if (returned[i].data != 16'hBEEF) bench_error($sformatf("untaken read came back with data %h", returned[i].data));
+  end
+
+  // Unmapped and read-only addresses
+  ring_expect(TOP_HOP, 8'h7F, 16'h0000);
+  ring_expect(4, 8'h7F, 16'h0000);
+  ring_write(TOP_HOP, 8'h7F, 16'h1234);
+  ring_write(4, 8'hE0, 16'h1234);
+  ring_write(2, REG_ID, 16'h1234);
+  ring_expect(TOP_HOP, 8'h7F, 16'h0000);
+  ring_expect(4, 8'hE0, 16'h0000);
+  ring_expect(2, REG_ID, LANE_ID);
+
+  // Two writes back to back: the second is refused and the first stands
+  ring_expect(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+  sent = {};
+  sent.push_back({ring_header(OP_WRITE, 4'(TOP_HOP), REG_LANE_ENABLE), 16'h005A});
+  sent.push_back({ring_header(OP_WRITE, 4'(TOP_HOP), REG_LANE_ENABLE), 16'h00A5});
+  ring_exchange(sent, returned);
+  if (returned[0].header[9] || !returned[1].header[9])
+    bench_error($sformatf("back-to-back writes came back as %h and %h", returned[0].header, returned[1].header));
+  ring_wait(WRITE_SPACING);
+  ring_expect(TOP_HOP, REG_LANE_ENABLE, 16'h005A);
+  burst_and_lanes(64, delta);
+  check_lane_use(8'h5A, delta, 1'b1);
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+
+  // Unicast write reaches one lane only
+  default_prefixes(defaults);
+  ring_write(4, REG_PREFIX + 8'd23, 16'hA55A);
+  ring_expect(4, REG_PREFIX + 8'd23, 16'hA55A);
+  ring_expect(5, REG_PREFIX + 8'd23, 16'h0000);
+  ring_expect(3, REG_PREFIX + 8'd23, 16'h0000);
+  ring_write(4, REG_PREFIX + 8'd23, 16'h0000);
+
+  // Prefix table by broadcast, then traffic that uses it
+  for (int hop = 1; hop <= LANES; hop++) check_prefixes(hop, defaults);
+  pfx_name = "mix_pfx";
+  void'($value$plusargs("pfx=%s", pfx_name));
+  if (!file_exists("tests/cases/prefixes.memh")) begin
+    bench_error("tests/cases/prefixes.memh not found");
+  end else begin
+    for (int i = 0; i < FILE_BYTES; i++) file_bytes[i] = 8'h00;
+    $readmemh("tests/cases/prefixes.memh", file_bytes);
+    for (int i = 0; i < 48; i++) prefix_bytes[i] = file_bytes[i];
+    write_prefixes(prefix_bytes);
+    for (int hop = 1; hop <= LANES; hop++) check_prefixes(hop, prefix_bytes);
+    load_case_list(pfx_name, packets);
+    send_all(packets);
+    send_all(packets);
+    wait_drain();
+    write_prefixes(defaults);
+    for (int hop = 1; hop <= LANES; hop++) check_prefixes(hop, defaults);
+  end
+
+  // Default prefixes in use again
+  packets = {};
+  load_case_list(case_names("workload"), packets);
+  send_all(packets);
+  wait_drain();
+  check_counters();
+endtask
