@@ -306,7 +306,9 @@ ICMP
    * - 3 destination unreachable
      - 1
      - codes as RFC 7915 gives. Code 4 (fragmentation needed) maps to Packet Too
-       Big (2) with MTU + 20, at least 1,280, and back with MTU - 20
+       Big (2) with MTU + 20, at least 1,280, and back with MTU - 20. The
+       ICMPv6 MTU is 32 bits wide, so 65,535 becomes 65,555, and the ICMPv4
+       MTU saturates at 65,535
    * - 11 time exceeded
      - 3
      -
@@ -326,16 +328,30 @@ in the embedded header, because that packet travelled the other way:
 * In IPv4 to IPv6, the embedded source becomes ``PREFIX[dst_sel]`` followed by
   ``addr``, and the embedded destination becomes ``PREFIX[src_sel]`` followed by
   the embedded IPv4 destination. With ``port_en`` the embedded L4 source port, or
-  the echo identifier, becomes ``port``.
+  the identifier of an embedded echo request or reply (type 8 or 0), becomes
+  ``port``.
 * In IPv6 to IPv4, the embedded destination becomes ``addr`` and the embedded
   source becomes the low 32 bits of the embedded IPv6 source. With ``port_en``
-  the embedded L4 destination port becomes ``port``.
+  the embedded L4 destination port becomes ``port``. An embedded ICMPv6
+  identifier is kept.
 
 The embedded header's own fields are built as for an outer header, including a
 computed IPv4 header checksum. The embedded L4 checksum is left alone, because
-the embedded packet may be truncated. An embedded header that is a fragment,
-carries an extension header, or has IPv4 version or IHL errors is dropped and
-counted as unsupported. A second pass never recirculates.
+the embedded packet may be truncated. It may end anywhere after its IP header,
+but with ``port_en`` it must hold the port to be rewritten, and in IPv4 to IPv6
+also the type of an embedded ICMP message and the identifier of an echo. An
+embedded packet that is shorter, is a fragment, carries an extension header, or
+has IPv4 version or IHL errors is dropped and counted as unsupported. A second
+pass never recirculates.
+
+In IPv4 to IPv6 the embedded header, and the embedded port or identifier that
+``port_en`` rewrites, must end within the first 96 bytes of the frame that
+enters the second pass. The outer ICMPv6 checksum leaves with the first beat,
+before any later byte reaches the lane. This leaves room for 12 bytes of
+embedded IPv4 options without a VLAN tag, 8 with one tag and 4 with two, and
+4 bytes less for a rewritten echo identifier. An error with a longer embedded
+header is dropped and counted as unsupported after its first pass. RFC 7915
+would translate it.
 
 Drops
 ~~~~~

@@ -336,7 +336,7 @@ def errors_set(seed):
         grow(build.ipv4_error(11, 0, bytes(4), PROTO_UDP, options=options), "two_pass")
     for inner_options in (4, 12, 40):
         grow(build.ipv4_error(3, 3, bytes(4), PROTO_UDP, present=28 + inner_options, inner_options=inner_options),
-             "two_pass")
+             "two_pass" if inner_options <= 12 else "inner_unsupported")
     for tags in (1, 2):
         grow(build.ipv4_error(3, 1, bytes(4), PROTO_TCP, present=60, tags=tags), "two_pass")
     for present in (29, 47, 100, 547, 548):
@@ -456,6 +456,30 @@ def errors_set(seed):
     passes.append(bad)
     for frame in passes:
         cases.append(Case(frame, build.user(build.rng.bits(1), translate=0), "pass"))
+
+    # embedded header and rewritten identifier at the edge of the first window
+    for tags, inner_options, expect in ((1, 8, "two_pass"), (1, 12, "inner_unsupported"), (2, 4, "two_pass"),
+                                        (2, 8, "inner_unsupported")):
+        grow(build.ipv4_error(3, 3, bytes(4), PROTO_UDP, present=28 + inner_options, tags=tags,
+                              inner_options=inner_options), expect, port_en=1)
+    for inner_options, expect in ((8, "two_pass"), (12, "inner_unsupported")):
+        grow(build.ipv4_error(3, 1, bytes(4), PROTO_ICMP, present=28 + inner_options, inner_options=inner_options),
+             expect, port_en=1)
+
+    # 32-bit fields of the error header
+    grow(build.ipv4_error(3, 4, (65516).to_bytes(4, "big"), PROTO_UDP), "two_pass")
+    shrink(build.ipv6_error(4, 0, (0x106).to_bytes(4, "big"), PROTO_UDP), "unsupported")
+    shrink(build.ipv6_error(1, 0, bytes(4), PROTO_ICMPV6, present=56), "two_pass", port_en=1)
+
+    # embedded packets cut short after their header
+    for protocol, present, port_en, expect in ((PROTO_UDP, 20, 0, "two_pass"), (PROTO_TCP, 21, 1, "inner_unsupported"),
+                                               (PROTO_TCP, 22, 1, "two_pass"), (PROTO_ICMP, 20, 1, "inner_unsupported"),
+                                               (PROTO_ICMP, 25, 1, "inner_unsupported"),
+                                               (PROTO_ICMP, 26, 1, "two_pass"), (PROTO_ICMP, 21, 0, "two_pass")):
+        grow(build.ipv4_error(11, 0, bytes(4), protocol, present=present), expect, port_en=port_en)
+    for next_header, present, port_en, expect in ((PROTO_UDP, 40, 0, "two_pass"), (PROTO_UDP, 43, 1, "inner_unsupported"),
+                                                  (PROTO_TCP, 44, 1, "two_pass"), (PROTO_ICMPV6, 41, 1, "two_pass")):
+        shrink(build.ipv6_error(3, 0, bytes(4), next_header, present=present), expect, port_en=port_en)
     return cases
 
 

@@ -10,6 +10,9 @@ PROTO_ICMPV6 = 58
 DEFAULT_PREFIX = bytes.fromhex("0064ff9b0000000000000000")
 DEFAULT_PREFIXES = (DEFAULT_PREFIX,) * 4
 
+# Bytes a lane holds when the first beat of a pass leaves, which is when the outer checksum is written
+FIRST_WINDOW = 96
+
 ZERO_UDP = "zero_udp"
 UNSUPPORTED = "unsupported"
 
@@ -324,10 +327,27 @@ def inner_grow(frame, l3, meta, prefixes):
     if present < 20:
         raise Drop(UNSUPPORTED)
     header, total, protocol = check_ipv4(frame, inner)
-    if present < header + 8:
+    if present < header:
         raise Drop(UNSUPPORTED)
 
+    # the embedded packet may end anywhere after its header, unless port_en needs more of it
     inner_l4 = inner + header
+    end = inner + present
+    port_at = None
+    if meta.port_en and protocol == PROTO_ICMP:
+        if end < inner_l4 + 1:
+            raise Drop(UNSUPPORTED)
+        if frame[inner_l4] in (8, 0):
+            port_at = inner_l4 + 4
+    elif meta.port_en and protocol in (PROTO_TCP, PROTO_UDP):
+        port_at = inner_l4
+    if port_at is not None and end < port_at + 2:
+        raise Drop(UNSUPPORTED)
+
+    # embedded options, or the rewritten port, past the first window
+    if inner_l4 > FIRST_WINDOW or (port_at is not None and port_at + 2 > FIRST_WINDOW):
+        raise Drop(UNSUPPORTED)
+
     old_header = bytes(frame[inner:inner_l4])
     new_source = prefixes[meta.dst_sel] + meta.addr
     new_destination = prefixes[meta.src_sel] + old_header[16:20]
@@ -339,10 +359,8 @@ def inner_grow(frame, l3, meta, prefixes):
     patch = Patch(out)
 
     # inner port, its l4 checksum and icmp type left alone
-    if meta.port_en and protocol == PROTO_ICMP and frame[inner_l4] in (8, 0):
-        patch.put16(inner_l4 + 4, meta.port)
-    elif meta.port_en and protocol in (PROTO_TCP, PROTO_UDP):
-        patch.put16(inner_l4, meta.port)
+    if port_at is not None:
+        patch.put16(port_at, meta.port)
 
     # outer length and checksum
     patch.swap(old_header, new_header)
@@ -357,9 +375,11 @@ def inner_shrink(frame, l3, meta):
     icmp = l3 + 20
     inner = icmp + 8
     present = outer_total - 28
-    if present < 48:
+    if present < 40:
         raise Drop(UNSUPPORTED)
     length, next_header = check_ipv6(frame, inner)
+    if meta.port_en and next_header != PROTO_ICMPV6 and present < 44:
+        raise Drop(UNSUPPORTED)
 
     inner_l4 = inner + 40
     old_header = bytes(frame[inner:inner_l4])

@@ -181,6 +181,29 @@ class Errors(unittest.TestCase):
             self.assertEqual(result.frame[at:at + 4].hex(), want)
         dropped = translate(build.ipv4_error(12, 0, bytes([4, 0, 0, 0])), make_user())
         self.assertEqual(dropped.drop, nat64.UNSUPPORTED)
+        dropped = translate(build.ipv6_error(4, 0, (0x106).to_bytes(4, "big")), make_user(to_ipv4=1))
+        self.assertEqual(dropped.drop, nat64.UNSUPPORTED)
+
+    def test_mtu_carry(self):
+        frame = Builder(19).ipv4_error(3, 4, (65535).to_bytes(4, "big"))
+        result = translate(frame, make_user())
+        self.assertEqual(result.recirculated[58:62].hex(), "00010013")
+        self.assertEqual(result.frame[58:62].hex(), "00010013")
+
+    def test_inner_options_window(self):
+        build = Builder(20)
+        kept = translate(build.ipv4_error(3, 3, bytes(4), nat64.PROTO_UDP, present=40, inner_options=12), make_user())
+        self.assertIsNone(kept.drop)
+        self.assertEqual(len(kept.frame), 14 + 40 + 8 + 40 + 8)
+        for tags, options in ((0, 16), (1, 12), (2, 8)):
+            frame = build.ipv4_error(3, 3, bytes(4), nat64.PROTO_UDP, present=28 + options, tags=tags,
+                                     inner_options=options)
+            result = translate(frame, make_user())
+            self.assertTrue(result.two_pass)
+            self.assertEqual(result.drop, nat64.UNSUPPORTED)
+        echo = build.ipv4_error(3, 1, bytes(4), nat64.PROTO_ICMP, present=40, inner_options=12)
+        self.assertIsNone(translate(echo, make_user()).drop)
+        self.assertEqual(translate(echo, make_user(port_en=1)).drop, nat64.UNSUPPORTED)
 
     def test_minimum_error_grow(self):
         frame = Builder(14).ipv4_error(3, 3, bytes(4), nat64.PROTO_UDP)

@@ -404,7 +404,7 @@ module hse_parser
         default:               pointer_ok = 1'b0;
       endcase
     end else begin
-      if (l4_word[2] != 16'd0)
+      if ((l4_word[2] != 16'd0) || (l4_word[3][15:8] != 8'd0))
         pointer_ok = 1'b0;
       else if (pointer_in == 8'd0)
         pointer_out = 8'd0;
@@ -448,9 +448,8 @@ module hse_parser
               new_type = 8'd2;
               new_code = 8'd0;
               rest_write = 1'b1;
-              if (mtu_up[16])
-                rest_lo = 16'hFFFF;
-              else if (mtu_up[15:0] < 16'd1280)
+              rest_hi = {15'd0, mtu_up[16]};
+              if (!mtu_up[16] && (mtu_up[15:0] < 16'd1280))
                 rest_lo = 16'd1280;
               else
                 rest_lo = mtu_up[15:0];
@@ -529,16 +528,20 @@ module hse_parser
 
   // PORT WORD
   // Port or echo identifier that the binding rewrites. The inner packet of a second pass travelled
-  // the other way, so source and destination swap.
+  // the other way, so source and destination swap. Its ICMP type is never translated, and only an
+  // inner ICMPv4 echo (IPv4 to IPv6) has its identifier rewritten.
   logic [1:0]  port_index;
   logic        port_ok;
   logic [7:0]  port_pos;
+  logic        echo;
+
+  assign echo = (icmp_type == (x4 ? 8'd8 : 8'd128)) || (icmp_type == (x4 ? 8'd0 : 8'd129));
 
   always_comb begin
     port_ok = is_tcp || is_udp;
     if (is_icmp) begin
       port_index = 2'd2;
-      port_ok = p1_second || (icmp_type == (x4 ? 8'd8 : 8'd128)) || (icmp_type == (x4 ? 8'd0 : 8'd129));
+      port_ok = echo && (x4 || !p1_second);
     end else if (x4 ^ p1_second) begin
       port_index = 2'd1;
     end else begin
@@ -677,6 +680,10 @@ module hse_parser
       inner_ok = ({1'b0, p1_xoff} + {2'b00, p1_xlen} <= {1'b0, p1_window_bytes}) &&
                  (p1_xlen <= 6'd40) &&
                  (!p1_user[U_PORT_EN] || !port_ok || ({1'b0, port_pos} + 9'd2 <= {2'b00, p1_window_bytes}));
+
+      // An identifier is rewritten only in an echo, so the ICMP type must have arrived.
+      if (x4 && is_icmp && p1_user[U_PORT_EN])
+        inner_ok = inner_ok && (p1_xl4 < {1'b0, p1_window_bytes});
       if (!x4)
         inner_ok = inner_ok && (is_tcp || is_udp || is_icmp);
     end
