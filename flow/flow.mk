@@ -88,7 +88,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(HSE_CORES) DONT_USE_CELLS='$(HSE_DONT_USE)' HSE_FLOW_DIR=$(HSE_ROOT)/flow \
   HSE_FLOW_SDC=$(TOP_SDC) HSE_TOP_RTL='$(abspath $(TOP_RTL))' HSE_LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-check
+.PHONY: top-netlist top-synth top-floorplan top-place top-check
+
+# The synthesized netlist alone, with the lane as a black box, for the early constraint check.
+top-netlist: $(TOP_SDC)
+	$(HSE_STAGE) --hash $(TOP_STATE)/netlist.sha256 --result $(TOP_RESULTS)/1_2_yosys.v \
+	  --inputs $(TOP_RTL) $(wildcard $(HSE_ROOT)/constraints/hse_top/*.sdc) $(TOP_CONFIG) \
+	  --settings '$(HSE_DONT_USE)' --clean clean_synth --targets do-yosys-canonicalize do-yosys \
+	  --make $(TOP_ORFS) HSE_LANE_VIEWS=
 
 $(TOP_SDC): FORCE
 	@mkdir -p $(@D)

@@ -76,6 +76,7 @@ module hse_lane_out (
   logic token_owed;
   logic rc_segment;
   logic rc_wait_low;
+  logic rc_granted;                             // rc_grant one cycle late
   logic skip_zero_udp;
   logic skip_unsupported;
 
@@ -93,7 +94,17 @@ module hse_lane_out (
   assign send_beat = pass_valid && !pass_drop && !pass_recirc && skid_valid && out_free;
 
   assign rc_active = pass_valid && pass_recirc && !token_owed;
-  assign rc_send = rc_active && rc_grant && !rc_wait_low && skid_valid;
+  // The grant is registered at the lane edge, since it crosses up to half the strip and the skid read
+  // logic behind it is deep. A granted segment therefore leaves two cycles after the grant.
+  always_ff @(posedge clk) begin
+    if (dp_rst) begin
+      rc_granted <= 1'b0;
+    end else begin
+      rc_granted <= rc_grant;
+    end
+  end
+
+  assign rc_send = rc_active && rc_granted && !rc_wait_low && skid_valid;
   assign rc_two = !skid_eop || skid_bytes > 7'd32;
   assign rc_last = rc_segment || !rc_two;
 
@@ -125,7 +136,7 @@ module hse_lane_out (
       // Grants still high after the last segment belong to this pass, so they are ignored until one low cycle.
       if (rc_send && rc_last && skid_eop) begin
         rc_wait_low <= 1'b1;
-      end else if (!rc_grant) begin
+      end else if (!rc_granted) begin
         rc_wait_low <= 1'b0;
       end
     end

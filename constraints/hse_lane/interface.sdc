@@ -19,7 +19,7 @@ source /opt/signoff/sdc.tcl
 # farthest lane at about 60 ps per 100 um, plus 30 ps of clock spread between the levels: 400 ps.
 # The same bound holds for every clk input, since each comes from one top register at most that far.
 set clk_arrival [at_mean_arrival clk]
-set clk_inputs [get_ports {in_data* in_sel* in_sop* in_eop* in_bytes* in_user* in_rc_* out_ready rc_grant rst dp_rst bist_mode bist_start}]
+set clk_inputs [get_ports {in_data* in_sel* in_sop* in_eop* in_bytes* in_user* in_rc_data* in_rc_sel in_rc_sop in_rc_eop in_rc_bytes* in_rc_user* out_ready rc_grant rst dp_rst bist_mode bist_start}]
 set_input_delay {*}$clk_arrival -max 400 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_inputs
 
@@ -34,9 +34,14 @@ set_output_delay {*}$clk_arrival -min 0 $clk_outputs
 # Each ring node registers the ring once and the neighbour sits one lane pitch away, so the lane
 # keeps the top's ring budget of half the functional ring_clk period.
 set ring_arrival [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_data* ring_in_valid ring_rst}]
+set ring_inputs [get_ports {ring_in_data* ring_in_valid}]
 set_input_delay {*}$ring_arrival -max 2000 $ring_inputs
 set_input_delay {*}$ring_arrival -min 0 $ring_inputs
+
+# The ring reset comes from a top register beside the lane and also enters a clk synchronizer, whose
+# bound is one clk period, so it gets the budget of the clk inputs.
+set_input_delay {*}$ring_arrival -max 400 [get_ports ring_rst]
+set_input_delay {*}$ring_arrival -min 0 [get_ports ring_rst]
 set ring_outputs [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring_arrival -max 2000 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0 $ring_outputs

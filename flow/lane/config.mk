@@ -24,11 +24,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Outline at 54% with macros from the first synthesis: 12,230 um2 of cells, 20% more for scan, repair and
-# the tree, and 6,224 um2 of macros give 38,800 um2 of core, about 124 x 311 um at 1:2.5. The plan's
-# 87 x 218 um assumed 4,000 um2 of cells. The trial placement's cell area sets the next outline.
-export DIE_AREA = 0 0 126.36 313.20
-export CORE_AREA = 1.08 1.08 125.28 312.12
+# Outline at 54% with macros, from the trial placement: 13,270 um2 of cells, 4,245 taps and 6,224 um2 of
+# macros filled 50.8% of a 124.2 x 311.0 um core. The same total over 54% gives 120.4 x 301.3 um at
+# 1:2.5. The plan's 87 x 218 um assumed 4,000 um2 of cells.
+export DIE_AREA = 0 0 122.58 303.48
+export CORE_AREA = 1.08 1.08 121.50 302.40
 export FOOTPRINT_TCL = $(HSE_FLOW_DIR)/lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(HSE_FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(HSE_FLOW_DIR)/lane/macros.tcl
