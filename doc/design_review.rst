@@ -91,7 +91,9 @@ stood. Every fix is carried into plan.rst and interface.rst.
        against bands planned for 1,100 and 750.
      - medium
      - Every merge is a chain toward the centre. The recount from the port
-       widths gives 1,267 and 885 wires, so the bands are 48 um and 34 um.
+       widths gives 1,267 and 885 wires, so the bands are 48 um and 34 um. The
+       trial placement has since changed the lane outline, so the bands are
+       recounted with the top's first floorplan.
      - global route congestion run of the top, no overflow in the bands
    * - 9
      - A 128-byte IPv6-to-IPv4 packet needs input beat 1 for output beat 0 and
@@ -119,8 +121,13 @@ stood. Every fix is carried into plan.rst and interface.rst.
        them, no skid drains, and the lane kept for the head has no room, so the
        engine deadlocks.
      - high
-     - A second pass returns to its source lane, where 21 beats are reserved for
-       it, and while a head waits its lane gets no fresh packet.
+     - Every lane keeps 21 beats and one pass record that fresh passes never use,
+       and a second pass may go to any enabled lane that still has them
+       (``in_rc_room``). A pass that may be an ICMP error holds one of ``LANES``
+       tokens until its answer, or its second pass's answer, leaves the lane, so
+       a lane without ``in_rc_room`` holds a second pass and, with every lane
+       enabled, a waiting head always finds a lane. While the head waits, one
+       such lane takes no fresh pass.
      - ``+test=errors``, lanes filled with small ICMP errors behind ordinary
        packets under throttled ``egr_tready``, finishing under the watchdog
    * - 12
@@ -147,7 +154,8 @@ stood. Every fix is carried into plan.rst and interface.rst.
        is still crossing into ``clk``, and the second is lost without a trace.
      - medium
      - A write to a busy node is refused with bit 9 set and the pending value
-       kept. The minimum write spacing (10 ring cycles, TBC) is stated.
+       kept. The minimum write spacing (10 ring cycles, header to header) is
+       stated.
      - ``+test=ring``, back-to-back writes to one node (refused and kept) and
        writes at the stated spacing (never refused)
    * - 15

@@ -22,11 +22,11 @@ controller and the reset synchronizers. Inside each lane the four SRAMs
 their pins facing west, and the lane's buses are spread over the logic column
 west of the stack.
 
-Both outlines will change. The lane's 126.36 x 313.20 um (core inset 1.08 um)
-comes from the first synthesis and will be reset from the trial placement's cell
-area. Eight lanes of this size do not fit the present strip. At the 137.38 um
-pitch that the placement script derives, the row is 1,088 um long, and the lane
-is taller than the strip, so the top outline will follow the lane's.
+The lane outline is 122.58 x 303.48 um, a core of 120.4 x 301.3 um inset by
+1.08 um, set from the cell area of the trial placement (run r01). Eight lanes of
+this size do not fit the present strip, and the lane alone is taller than it, so
+the top outline, its bands and the lane positions will follow the lane's with
+the top's first floorplan.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -126,8 +126,8 @@ The three clocks are asynchronous to each other in func and bist, and each
 crossing is bounded by one period of the capturing clock. In shift the tester
 drives ``clk`` and ``ring_clk`` in phase, and they are timed as one domain. In
 capture they are asynchronous again. ``tck`` is asynchronous in all modes. The
-implementation constraint ``flow.sdc`` runs ``ring_clk`` at 3.772 ns and ``tck`` at 18.86 ns to
-repair hold across the clocks, and is not a sign-off constraint.
+implementation constraint ``flow.sdc`` runs ``ring_clk`` at 3.772 ns and ``tck``
+at 18.86 ns to repair hold across the clocks, and is not a sign-off constraint.
 
 Resets
 ------
@@ -236,10 +236,15 @@ budgets split that cycle of 943 ps.
      - ``clk``
      - 400 ps output delay
      - the same wire, leaving 515 ps from the lane register (943 - 400 - 28)
-   * - ``ring_in_*``, ``ring_rst``, ``ring_out_*``
+   * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 2 ns
      - the top's ring budget, since each node registers the ring once
+   * - ``ring_rst``
+     - ``ring_clk``
+     - 400 ps input delay
+     - from a top register beside the lane, and it also enters a ``clk``
+       synchronizer bounded by one ``clk`` period
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
      - 40% of the period
@@ -355,16 +360,17 @@ Each lane runs March C- on its four macros in parallel at the ``clk`` rate:
 1. Drain the engine as for a mode change, and load MODE with 10.
 2. Load BIST_START with 1 in a later DR scan, after writing 0 if it already
    holds 1.
-3. Wait for done. A run is 640 ``clk`` cycles of memory sequence, and done is
-   set within 700 (TBC) cycles of the start reaching ``clk``, about 0.66 us or
-   34 ``tck`` cycles.
+3. Wait for done. A run is 640 ``clk`` cycles of memory sequence. Done is set
+   643 ``clk`` edges after the lane sees the start, and synchronization and
+   pipelines add 2 to 3, so done is set within 646 ``clk`` cycles of BIST_START
+   changing, about 0.61 us or 31 ``tck`` cycles.
 4. Read BIST_STATUS, or read the results over the ring.
 5. Load MODE with 00 and wait as for any mode change.
 
 Changing MODE during a run stops it with done at 0. The results stay until the
 next run or a core reset. On the ring, a broadcast write (hop 15) to
 ``SNAPSHOT`` (0x01) copies them into each node, and they are read after the
-node's busy time of 8 (TBC) ``ring_clk`` cycles, with hop 0 for the top and
+node's busy time of 10 ``ring_clk`` cycles, with hop 0 for the top and
 hop i + 1 for lane i.
 
 .. list-table:: BIST results
@@ -413,11 +419,12 @@ yet.
 Not yet done
 ------------
 
-* The trial placement, the lane outline from it, and a top outline that holds
-  the lane row.
+* A top outline that holds the lane row at the lane's new outline.
 * Routing, GDS, SPEF, the hand-off targets and ``make signoff``.
 * Scan stitching in the flow, the joining of the lane chains into the block
   chains, and the chain and lockup definition files.
 * The bump map, the feed points of the drop analysis and the drop check in shift.
-* The TBC figures and the choice of ``LANES``.
+* The remaining TBC figures.
+* The choice of ``LANES``. The placement rule selects 6, and the design stays at
+  8 while the egress merge and the recirculation bus assume eight lanes.
 * The chain and BIST simulations on the final netlist.

@@ -186,9 +186,9 @@ shorter (less when IPv4 options are removed, and twice that for a two-pass ICMP
 error), and can be as short as 42 bytes.
 Egress frames are not padded.
 
-ICMP errors are sent twice through a lane, and the first pass must fit the
-recirculation reserve (see `Recirculation`_). An ICMPv6 error at ingress must
-therefore be at most 1,294 bytes and an ICMPv4 error at most 1,254 bytes.
+ICMP errors take two passes, and the first pass must fit the region that every
+lane keeps for second passes (see `Recirculation`_). An ICMPv6 error at ingress
+must therefore be at most 1,294 bytes and an ICMPv4 error at most 1,254 bytes.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -319,7 +319,7 @@ ICMP
 
 Every other ICMP or ICMPv6 type is dropped and counted as unsupported.
 
-An ICMP error takes two passes through the lane that first received it. The first
+An ICMP error takes two passes, which may run in different lanes. The first
 pass translates the outer headers and sends the packet to the recirculation bus.
 The second pass translates the embedded header and corrects the outer lengths and
 checksums by the change in the embedded bytes. The roles of the addresses reverse
@@ -438,13 +438,20 @@ ICMP error and its second pass:
 Recirculation
 ~~~~~~~~~~~~~
 
-Every lane keeps skid space reserved for the second pass of each ICMP or ICMPv6
-packet that it holds, and the second pass goes back to that lane. The largest
-recirculated pass is 1,274 bytes (40 segments), an ICMPv6 Packet Too Big of
-1,294 bytes at ingress after its first pass. Its second pass leaves at up to
-1,294 bytes in the IPv4-to-IPv6 direction, so the reserve is 21 beats. This is
-why the ICMP error sizes in `Frames`_ are limits. With them, ICMP errors in any mix and
-number cannot stall the engine.
+Every lane keeps one region of 21 beats and one pass record that fresh passes
+never use. A second pass may go to any enabled lane that still has this space
+free. The largest recirculated pass is 1,274 bytes (40 segments), an ICMPv6
+Packet Too Big of 1,294 bytes at ingress after its first pass. Its second pass
+leaves at up to 1,294 bytes in the IPv4-to-IPv6 direction, which is 21 beats.
+This is why the ICMP error sizes in `Frames`_ are limits.
+
+A translated packet whose IPv4 protocol is 1 or whose IPv6 next header is 58 may
+be an ICMP error, and at most ``LANES`` such packets are in the engine at once.
+Each one is counted from its dispatch until its answer leaves its lane, or, when
+it recirculates, until the answer to its second pass leaves. A further such
+packet waits at the ingress head until one is released, and ``ing_tready`` can
+fall meanwhile. With these rules and every lane enabled, ICMP errors in any mix
+and number cannot stall the engine.
 
 Register ring
 -------------
@@ -486,7 +493,7 @@ Nodes and hops
 The ring passes ``ring_in``, the top node (hop 0), lane 0 (hop 1) up to lane
 ``LANES`` - 1 (hop ``LANES``), then return registers to ``ring_out``. Every node
 registers the ring once, so a frame leaves ``ring_out`` a fixed
-1 + ``LANES`` + 2 (TBC) ``ring_clk`` cycles after it entered, and frames keep their
+1 + ``LANES`` + 2 ``ring_clk`` cycles after it entered, and frames keep their
 order and spacing.
 
 Each node treats a frame as follows:
@@ -516,11 +523,11 @@ sets taken and refused, and leaves both copies of the register unchanged. In a
 broadcast write, refused is set if any node refused, and the nodes that were not
 busy carry out the write. Reads are never refused.
 
-A node is busy for at most 8 (TBC) ``ring_clk`` cycles after the data word of a
-write or ``SNAPSHOT`` passes it, while ``clk`` runs at 1.06 GHz and is out of
-reset. Write frames to one node spaced by at least 10 (TBC) ``ring_clk``
-cycles, header to header, are therefore never refused. A write that meets a core
-reset is not lost, and after the reset the ``clk`` copy equals the ring copy.
+A node is busy for at most 10 ``ring_clk`` cycles from the header of a write or
+``SNAPSHOT``, while ``clk`` runs at 1.06 GHz and is out of reset. Write frames to
+one node spaced by at least 10 ``ring_clk`` cycles, header to header, are
+therefore never refused. A write that meets a core reset is not lost, and after
+the reset the ``clk`` copy equals the ring copy.
 
 Counters and snapshots
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -720,7 +727,8 @@ Data registers shift least significant bit first.
      - normal operation
    * - 01
      - scan
-     - ``test_mode`` set. ``scan_en`` selects shift or capture
+     - reset synchronizers follow their pins. ``scan_en`` selects shift or
+       capture
    * - 10
      - bist
      - datapath held, March C- runs on a rising edge of BIST_START
@@ -759,11 +767,13 @@ In bist mode a rising edge of the BIST_START register starts March C- on all fou
 macros of every lane in parallel, at the ``clk`` rate. The sequence is up(w0),
 up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0) over the 64 words with
 a solid background. A run clears the results of the previous one when it starts.
-A run takes 640 cycles of the memory sequence, and done is set within 700 (TBC)
-``clk`` cycles of the start reaching ``clk``. A rising edge of BIST_START while a
-run is in progress restarts the run. BIST_START must rise in a DR scan after the
-one that set MODE to bist (written 0 first if it is already 1), because the
-engine starts only on an edge that it sees while in bist mode.
+A run takes 640 cycles of the memory sequence. Done is set 643 ``clk`` edges
+after the edge at which the lane sees the start, and the start synchronizer and
+pipelines add 2 to 3 edges, so done is set within 646 ``clk`` cycles of
+BIST_START changing. A rising edge of BIST_START while a run is in progress
+restarts the run. BIST_START must rise in a DR scan after the one that set MODE
+to bist (written 0 first if it is already 1), because the engine starts only on
+an edge that it sees while in bist mode.
 
 For each macro the lane reports a fail flag and the address of the first failing
 read in March order (0 when the macro passed). The results stay until the next
@@ -838,9 +848,11 @@ same effect. If the mode was not func, clearing it is a mode change (see below).
 Modes
 -----
 
-The MODE register reaches ``clk`` through a two-stage synchronizer. Any change of
-the synchronized mode holds the datapath in reset for 16 ``clk`` cycles. During
-that hold and in scan and bist mode, ``ing_tready`` and ``egr_tvalid`` stay low.
+The MODE register reaches ``clk`` through a two-stage synchronizer and a mode
+register, so the engine follows a new MODE 3 ``clk`` edges after it changes. Any
+change of the synchronized mode holds the datapath in reset for 16 ``clk``
+cycles. During that hold and in scan and bist mode, ``ing_tready`` and
+``egr_tvalid`` stay low.
 Counters, configuration and BIST results are kept. In scan mode the reset
 synchronizers follow their pins directly, and the clock gates are open while
 ``scan_en`` is high.
@@ -869,11 +881,11 @@ Concurrent requests
    * - requests
      - outcome
    * - fresh packet and recirculated pass ready in one cycle
-     - one is dispatched a cycle. The recirculated pass goes only to its source
-       lane, and while it waits that lane takes no fresh packet. Otherwise the
-       one that has waited longer wins, with waiting counted up to 8 cycles and
-       ties going to the recirculated pass. The place of a two-pass error among
-       one-pass packets is therefore free
+     - one is dispatched a cycle. The recirculated pass goes to an enabled lane
+       with ``in_rc_room``, and while it waits one such lane takes no fresh
+       packet. Otherwise the one that has waited longer wins, with waiting
+       counted up to 8 cycles and ties going to the recirculated pass. The place
+       of a two-pass error among one-pass packets is therefore free
    * - two packets in one ingress beat
      - both transfer together and go to two different lanes. If no lane can take
        the second, ``ing_tready`` holds the whole beat
@@ -895,8 +907,10 @@ Concurrent requests
        rewritten. To change a prefix in service, write an entry that no binding
        selects, then move the bindings to it
    * - ``LANE_ENABLE`` cleared for a busy lane
-     - packets already dispatched finish. A pending second pass still returns to
-       its source lane. With every lane disabled, ingress stops
+     - packets already dispatched finish. A pending second pass goes only to an
+       enabled lane. With every lane disabled, ingress stops and second passes
+       wait in the recirculation FIFO. The guarantee against stalls holds only
+       with every lane enabled, so a lane is disabled after a drain
    * - TAP read of ``BIST_STATUS`` during a run
      - the lane reads done 0 and its other bits are not defined. Read after done
    * - MODE changed during a BIST run
@@ -962,6 +976,10 @@ top's broadcast register and are shared by all lanes, except the selects.
      - out
      - ``clk``
      - lane can take another fresh pass
+   * - ``in_rc_room``
+     - out
+     - ``clk``
+     - lane can take a second pass
    * - ``in_rc_data[255:0]``
      - in
      - ``clk``
@@ -1046,10 +1064,6 @@ top's broadcast register and are shared by all lanes, except the selects.
      - out
      - ``ring_clk``
      - ring to the next node
-   * - ``test_mode``
-     - in
-     - static
-     - scan mode
    * - ``scan_en``
      - in
      - ``clk``
@@ -1084,24 +1098,28 @@ Lane rules
 
 * The top selects a lane for a fresh pass only while the lane is enabled, its
   registered ``in_room`` is high, at least 8 cycles have passed since the lane's
-  previous dispatch, and the previous packet's last beat has been broadcast.
+  previous dispatch, the previous packet's last beat has been broadcast, and the
+  lane is not kept for a waiting second pass.
   Segments of a pass may be separated by beats without a select.
-* ``in_room`` is high when the skid can take one more largest pass (1,546 bytes,
-  25 beats) with its recirculation reserve (21 beats), on top of every pass and
-  reserve already held, and the lane has two free pass records of its 8 (TBC).
-  It must count a new pass no later than the 4th rising
-  edge after that pass's first segment is on ``in_*``, so that the 4-cycle
-  round trip (lane register, top register, dispatch, broadcast) is covered
-  within the 8-cycle reuse time. ``in_room`` is low while ``dp_rst`` is high.
-* A second pass is sent to its source lane on ``in_rc_*`` whatever ``in_room``
-  says, because its space is reserved.
+* The lane keeps 21 beats of its 128-beat skid and one of its 8 pass records
+  for second passes. ``in_room`` is high when, after every pass already held,
+  at least 25 + 21 beats are free (one largest pass of 1,546 bytes and the kept
+  region) and at least 3 records are free. ``in_rc_room`` is high when at least
+  21 beats and one record are free.
+* Both flags must count a new pass no later than the 4th rising edge after that
+  pass's first segment is on ``in_*`` or ``in_rc_*``, so that the 4-cycle round
+  trip (lane register, top register, dispatch, broadcast) is covered within the
+  8-cycle reuse time. Both are low while ``dp_rst`` is high.
+* The top sends a second pass on ``in_rc_*`` only to an enabled lane whose
+  registered ``in_rc_room`` is high, with the same reuse rules as a fresh pass.
 * The lane answers every pass in the order the passes started, with either one
   packet on ``out_*`` or one ``out_skip`` token (first pass sent to the
   recirculation bus, or a dropped pass). A beat or token transfers on a rising
   edge where ``out_valid`` is not 00 or ``out_skip`` is high, and ``out_ready``
   is high. Every packet starts in segment 0 of a lane beat, and ``out_user`` is
   valid on its first beat.
-* While ``rc_grant`` is high in cycle t, the lane may drive one segment with
-  ``rc_valid`` in cycle t+1. After the segment with ``rc_eop`` the lane ignores
-  ``rc_grant`` until it has seen it low for one cycle. The top lowers
-  ``rc_grant`` for at least one cycle after each end of pass.
+* The lane registers ``rc_grant``, so while ``rc_grant`` is high in cycle t the
+  lane may drive one segment with ``rc_valid`` in cycle t+2. After the segment
+  with ``rc_eop`` the lane ignores ``rc_grant`` until it has seen it low for one
+  cycle. The top lowers ``rc_grant`` for at least one cycle after each end of
+  pass.

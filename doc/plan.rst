@@ -23,8 +23,9 @@ next in segment 1. ``hse_dispatch`` makes one decision a cycle, either a fresh
 packet or the head of the recirculation FIFO, and names the lane. It also writes
 the lane number into the egress order list. ``hse_broadcast`` carries the fresh
 beat, a lane select per segment and the metadata from the centre of the north
-band to every lane in one register stage. Recirculated passes travel on their
-own 256-bit path with their own select.
+band to every lane in one register stage, with one register copy for each half
+of the strip. Recirculated passes travel on their own 256-bit path with their
+own select.
 
 In the lane, ``hse_lane_in`` takes the selected segments and realigns a packet
 that starts in segment 1. ``hse_parser`` finds the L3 offset behind up to two VLAN
@@ -38,8 +39,9 @@ and the egress is ready. ``hse_lane_out`` answers each pass on ``out_*`` with a
 packet or a token, and sends first passes of ICMP errors on ``rc_*``.
 
 ``hse_recirc`` collects the lanes' recirculation output on one shared bus, a
-select chain toward the centre, into a cut-through FIFO. ``hse_egress_merge``
-packs the lanes' answers into the two egress segments in order-list order.
+select chain toward the centre, into a cut-through FIFO of 8 segments.
+``hse_egress_merge`` gathers the lanes' answers on a west and an east side and
+packs them into the two egress segments in order-list order.
 
 Units
 -----
@@ -57,16 +59,19 @@ Units
        error flag from the first beat
    * - ``hse_dispatch``
      - top
-     - lane choice, reuse timing, fresh against recirculated, order list writes
+     - lane choice, reuse timing, fresh against recirculated, ICMP tokens, order
+       list writes
    * - ``hse_broadcast``
      - top
-     - fresh beat to all lanes, one register stage each way from the centre
+     - fresh beat to all lanes, one register copy for each half of the strip
    * - ``hse_recirc``
      - top
-     - recirculation bus, grant and credit, FIFO, path to the source lane
+     - recirculation bus, grant and credit, FIFO, path to the lane chosen for the
+       second pass
    * - ``hse_egress_merge``
      - top
-     - order list, chain merge with a one-segment carry, egress register
+     - order list, two side chains and queues, root packing with a one-segment
+       carry, egress register
    * - ``hse_tap``, ``hse_bist_ctrl``, ``hse_ring_node``, ``hse_reset_sync``
      - top
      - TAP and mode, BIST start and status, top ring node, reset synchronizers
@@ -86,9 +91,12 @@ Pipeline and latency
 
 Every lane port is registered inside the lane, and every top signal toward a lane
 leaves a top register, so a path across the partition boundary is a single wire
-between two flops. We budget 0.30 ns of the 0.943 ns cycle inside the lane on
-each side of a port and leave the rest to the top, which needs it for up to
-450 um of repeated wire from the centre to the outer lanes.
+between two flops. The top gets 400 ps of that cycle at every lane port, as input
+and as output delay, for the register's clock to Q, up to 480 um of repeated wire
+and 30 ps of clock spread. That leaves the lane 515 ps from its own register
+(943 - 400 - 28 ps of uncertainty). ``ring_rst`` also enters a ``clk``
+synchronizer in the lane, so it gets the same 400 ps rather than the ring's
+budget.
 
 The first-beat latency of an isolated one-pass packet is counted from the edge at
 which its first segment is taken on ingress to the edge at which its first
@@ -118,7 +126,7 @@ segment is taken on egress:
      - 1
    * - skid bypass and lane output
      - 2
-   * - egress merge (two chain stages) and output register
+   * - egress merge (pair register, side queue) and output register
      - 3
    * - total
      - 16
@@ -135,11 +143,12 @@ cycles. A growing packet needs only two segments, so it waits at most for the
 realignment. Every case therefore uses the wait row at most once.
 
 An ICMP error takes two passes. The first reaches the lane output after 13
-cycles. From ``rc_req`` to the second pass entering the lane takes about 7
-cycles (grant register, lane segment, two chain registers, FIFO, dispatch, path
-register), and the second pass then needs 13 more plus two cycles to gather three
-segments from a 256-bit path. With up to 8 cycles of waiting for the source lane
-this gives the bound of 40 cycles (TBC) stated in interface.rst.
+cycles. From ``rc_req`` to the second pass entering a lane takes about 8 cycles
+(grant register, the lane's grant register, lane segment register, pair register
+for a far lane, FIFO, dispatch, path register), and the second pass then needs
+13 more plus two cycles to gather three segments from a 256-bit path. With up to
+8 cycles of waiting for a lane this sums to about 44 cycles, above the 40 (TBC)
+in interface.rst, so the errors bench must settle the bound.
 
 Dispatch and the room flag
 --------------------------
@@ -148,7 +157,7 @@ The dispatcher times lane reuse itself. A lane gets a pass no sooner than 8 cycl
 after its previous one and not before the previous packet's last beat has been
 broadcast. The lane's ``in_room`` flag reports only skid space.
 
-The flag has a round trip of 4 cycles: the lane's ``in_room`` register, the top's
+The flags have a round trip of 4 cycles: the lane's flag register, the top's
 register, the dispatch decision and the broadcast register. A pass decided at edge
 d is on the lane's ``in_*`` from edge d + 1. The next pass to that lane can be
 decided no earlier than edge d + 8, on a flag that the lane registered at edge
@@ -158,53 +167,73 @@ the round trip is shorter than the reuse time, no pass can arrive on a flag that
 did not count the pass before it, and the flag needs no margin for passes in
 flight.
 
-Each lane's skid holds 128 beats (two 64-word macros per segment). A fresh pass
-commits 25 beats when it starts (1,546 bytes, the largest output), and the
-commitment shrinks to the real size once the builder knows it. An ICMP or ICMPv6
-pass also reserves 21 beats for a second pass until the builder knows whether it
-recirculates. The largest second pass starts from 1,274 bytes and can grow by
-20 in the IPv4-to-IPv6 direction, so it leaves at up to 1,294 bytes, which is 21
-beats rather than the 20 beats of its input. ``in_room`` is high while the free
-space, after commitments and reserves, is at least 46 beats, and while two of
-the lane's 8 (TBC) pass records are free. The records bound the passes a lane
-holds, and with them the order list, which has 32 (TBC) entries of 3 bits, some
-of them kept for second passes so that fresh traffic cannot fill it.
+Each lane's skid holds 128 beats (two 64-word macros per segment) and 8 pass
+records. A pass commits 25 beats when it starts (1,546 bytes, the largest
+output), and the commitment shrinks to the real size as its beats reach the
+skid. The largest second pass starts from 1,274 bytes and can grow by 20 in the
+IPv4-to-IPv6 direction, so it leaves at up to 1,294 bytes, which is 21 beats
+rather than the 20 beats of its input. Every lane keeps one region of 21 beats
+and one record that fresh passes never use, so ``in_room`` needs 25 + 21 free
+beats and 3 free records, and ``in_rc_room`` needs 21 free beats and one free
+record. The order list has 64 entries, and fresh passes leave 9 of them free so
+that second passes can always be entered.
 
 Recirculation
 -------------
 
-The lanes share one recirculation bus. The top gives ``rc_grant`` to one
-requesting lane at a time, round robin by pass, and grants a segment only when
-the FIFO has room for it, counting the segments already granted. The credit loop
-is grant register, lane segment register, two chain registers and the FIFO
-write, about 5 cycles. The FIFO holds 4 segments (TBC), so the bus carries
-somewhat less than a segment a cycle, which is still far above the 3 segments per
-8 passes of the workload mix. The FIFO cuts through, so the head may be
-dispatched once its first segment has arrived, and the gaps that the credit
-leaves inside a pass are allowed on ``in_rc_*``.
+The lanes share one recirculation bus, a select chain toward the centre. On each
+side the two lanes away from the centre pass one register at the lane pair, and
+the two near lanes join at the centre, where the bus writes the FIFO. The top
+gives ``rc_grant`` to one requesting lane at a time, round robin by pass, and
+lowers it for at least one cycle after each end of pass. The lane registers the
+grant, so a segment granted in cycle t leaves the lane in t+2 and reaches the
+FIFO in t+3 from a near lane or t+4 from a far one. A segment is granted only
+when the FIFO, counting the grants of the last four cycles, has room for it. The
+FIFO holds 8 segments, far above the 3 segments per 8 passes of the workload
+mix. It cuts through, so the head may be dispatched once its first segment has
+arrived, and the gaps that the credit leaves inside a pass are allowed on
+``in_rc_*``.
 
 The largest recirculated pass is an ICMPv6 Packet Too Big of 1,294 bytes at
 ingress. After its first pass it is 1,274 bytes, 40 segments or 20 beats, and
-its second pass sets the lane's 21-beat reserve as described above.
+its second pass sets the lanes' 21-beat kept region as described above.
 
 Forward progress
 ~~~~~~~~~~~~~~~~
 
-A second pass goes back to the lane that sent its first pass, into the space
-reserved for it. The FIFO entry carries the source lane, and the dispatcher sends
-the head there as soon as that lane's reuse timing allows. While a head waits,
-its lane gets no fresh packet, so fresh traffic cannot keep pushing the lane's
-reuse time forward.
+The loop to break is this one. Let every lane hold ordinary packets behind a
+small ICMP error. A first pass answers with a skip token only after it has left
+on ``rc_*``, and it cannot leave while the FIFO is full. The order list waits for
+that token, so no lane drains its skid, no lane regains room, and the FIFO head
+finds no lane.
 
-The architecture had the dispatcher keep one free lane for the recirculated head
-instead. That fails with in-order egress. Let every lane hold ordinary packets
-behind a small ICMP error. A first pass answers with a token only after it has
-left on ``rc_*``, and it cannot leave while the FIFO is full. The order list waits
-for that token, so no lane drains its skid, no lane regains room, and the FIFO
-head finds no lane. The reserve breaks the loop. The head always has space in its
-source lane, the FIFO always drains, credits return, and the first pass's token
-retires its entry. The second pass gets a new order entry at its own dispatch, so
-the order list never waits on an entry that waits on itself.
+A second pass may go to any enabled lane whose ``in_rc_room`` is set, that is a
+lane whose kept region of 21 beats and one record is still free. Fresh passes
+never use that region, so only a second pass can lower ``in_rc_room``.
+
+The dispatcher also holds ``LANES`` ICMP tokens. A fresh pass that may be an ICMP
+error (``translate`` set and IPv4 protocol 1 or IPv6 next header 58, classified
+by ``hse_ingress`` from the first segment) takes one at dispatch, and waits at
+the ingress head while none is free. The token is released when the merge takes
+the lane's answer to the pass, a packet or a drop's skip token. A recirculated
+first pass keeps it until the answer to its second pass, whose order entry is
+marked to release it. The skip of a recirculated first pass looks like that of a
+drop, so the dispatcher counts for each lane the first passes that have entered
+the recirculation bus. A skip from a lane whose count is above zero uses one
+count and releases nothing. The lane sends a whole first pass before its skip,
+so the count is always there in time. While the recirculated head waits, one
+lane with ``in_rc_room`` is kept from fresh passes, so the head gets it once the
+lane's reuse time is over.
+
+This cannot deadlock while every lane is enabled. At most ``LANES`` passes hold
+tokens. The waiting head holds one, and every lane whose ``in_rc_room`` is low
+holds at least one second pass, which holds another. If every lane were low,
+``LANES`` + 1 tokens would be held, so some lane is free for the head. The FIFO
+then drains, credits return, and the first passes' skips retire their entries.
+The second pass gets a new order entry at its own dispatch, so the order list
+never waits on an entry that waits on itself. The argument counts every lane,
+and with some lanes disabled a head can find every enabled lane low, so a lane
+should be disabled only after a drain.
 
 Every dispatched pass gets an order entry, and the lane answers every pass in its
 own pass order with either a packet or one ``out_skip`` token. The entry is
@@ -215,14 +244,23 @@ checksum is found after dispatch.
 Egress merge
 ------------
 
-The merge is a segment-wise select chain from each end of the strip toward the
-root at the centre, registered every second lane. Each stage may insert its
-lane's segments into the stream only when the order-list head names its lane,
-and carries one segment across so that a packet can end in segment 0 and the
-next start in segment 1 of the same beat. That is how a three-segment packet
-leaves one per 1.5 cycles. ``out_ready`` comes from a register, so each lane's
-stage holds two beats and lowers ``out_ready`` when it holds a beat that is not
-the head's. Packets never interleave.
+The merge has two sides, west (lanes 0 to 3) and east (lanes 4 to 7), that meet
+at the root in the centre of the south band. The dispatcher writes each order
+entry into the share of its side and the side itself into the root's list, 64
+entries each. Each side serves its share in order. Only the lane of the side's
+oldest entry has ``out_ready``, and the next entry's lane takes over in the cycle
+the old answer ends. The chain is registered every second lane: the two lanes
+away from the centre pass one register at the lane pair, and the two near lanes
+write the side queue at the centre directly. The side queue holds 4 beats, and
+``out_ready`` is raised only when every beat that may still arrive has a place.
+
+The root takes the sides' beats in order-list order and packs them into the two
+egress segments with a one-segment carry, so a packet can end in segment 0 and
+the next start in segment 1 of the same beat. That is how a three-segment packet
+leaves one per 1.5 cycles. Skip tokens take no queue space, and their entries
+retire at the root as soon as the side has taken them, up to two a cycle. The
+dispatcher visits lanes west and east in turn, so that neighbouring entries use
+both sides. Packets never interleave.
 
 Throughput
 ----------
@@ -280,9 +318,9 @@ The grow mix is bound by egress at every lane count and leaves 8% against
 every lane count, so the shrink target has no margin at all. At eight lanes
 ingress and dispatch are saturated as well. The dispatcher must never leave an
 eligible lane idle while a packet or a head waits. In steady state exactly one
-lane becomes eligible each cycle, and a head simply takes its lane's turn, so the
-rotation loses no slot. The bench measures in steady state and must not count
-the start-up.
+lane becomes eligible each cycle, and a head takes the turn of the lane kept
+for it, so the rotation loses no slot. The bench measures in steady state and
+must not count the start-up.
 
 Clocks and modes
 ----------------
@@ -342,11 +380,12 @@ minimum lengths in interface.rst come from the following sums:
   same cycle. The rest covers the nodes' reload of the configuration, which runs
   while the reset is asserted. A reload is one handshake, a request synchronized
   into ``ring_clk`` and the data and acknowledge back, about 5 ``ring_clk``
-  cycles (20 ns, 21 ``clk`` cycles) at 250 MHz.
+  cycles at 250 MHz. In all the logic needs 22 ``clk`` cycles, inside the 32
+  specified.
 * ``ring_rst_n``, 16 ``ring_clk`` cycles. The synchronizer takes up to 3 and one
-  register brings the reset to every node. The clk side of every handshake sees
-  the ring side reset through its own synchronizer, which needs 3 ``clk``
-  cycles, far less than the 64 ns of the reset.
+  register brings the reset to every node, so the logic needs 4. The clk side
+  of every handshake sees the ring side reset through its own synchronizer,
+  which needs 3 ``clk`` cycles, far less than the 64 ns of the reset.
 * First ring word on the 8th edge after release. Every node leaves reset at most
   4 edges after release, so a word taken at the 8th edge meets no node in reset,
   and the margin covers the return registers.
@@ -354,7 +393,9 @@ minimum lengths in interface.rst come from the following sums:
 Because the reload runs inside the core reset, the first packet after it already
 uses the programmed configuration, and ``ing_tready`` needs no extra wait.
 
-A change of the synchronized mode holds ``dp_rst`` for 16 cycles. That covers the
+The synchronized mode follows the TAP's MODE 3 ``clk`` edges after it changes
+(two synchronizer stages and the mode register). A change of it holds ``dp_rst``
+for 16 cycles. That covers the
 datapath reset pipeline and stops a BIST run, while counters, configuration and
 BIST results stay out of it.
 
@@ -362,12 +403,12 @@ Register ring timing
 --------------------
 
 A node registers the ring once, so hop counting and the read data replacement
-both happen in the node's own register. A write's copy into ``clk`` is a toggle
-request synchronized into ``clk`` (up to 3 cycles), a capture and acknowledge (1
-cycle), and the acknowledge synchronized back (up to 3 ``ring_clk`` cycles). With
-the request register and the busy clear that is 6 ``ring_clk`` cycles. We state 8
-(TBC) as the busy time, so writes to one node 10 cycles apart, header to header,
-are never refused. ``SNAPSHOT`` uses the same handshake.
+both happen in the node's own register. A write's copy into ``clk`` is a request
+level synchronized into ``clk``, a capture and acknowledge, the acknowledge
+synchronized back into ``ring_clk``, and the same again as both return low. The
+node is busy from the header for at most 10 ``ring_clk`` cycles, so writes to
+one node 10 cycles apart, header to header, are never refused. ``SNAPSHOT`` uses
+the same handshake and the same busy time.
 
 Floorplan
 ---------
@@ -375,21 +416,22 @@ Floorplan
 Lane
 ~~~~
 
-The lane outline is set from the plan's estimate at 54% utilization, counting
-cells, taps and macros over the core:
+The lane outline is set from the trial placement (run r01) at 54% utilization,
+counting cells, taps and macros over the core. The first estimate of 4,000 um2
+of cells gave 87 x 218 um, which no longer holds:
 
-* cells with scan, tree and repair, about 4,000 um2
-* macros, 4 x 33.25 x 46.8 = 6,224 um2
-* core area, (4,000 + 6,224) / 0.54 = 18,930 um2
-* at 1:2.5, sqrt(18,930 / 2.5) = 87 um wide and 218 um tall
-
-The outline is reset from the trial placement's cell area, not from synthesis.
+* placed cells, 102,303 with 13,274 um2 of cell area
+* cells, taps and macros (6,224 um2) filled 50.8% of the first 124.2 x 311.0 um
+  core
+* the same total over 54% at 1:2.5 gives a core of 120.4 x 301.3 um, and with
+  the 1.08 um inset a die of 122.58 x 303.48 um
 
 The four macros stand in one stack on the east edge, in R0, so their pins (all on
 the left edge, on M4) face west into the logic. With 2 um between macros the
 stack is 4 x 46.8 + 3 x 2 = 193.2 um tall and 33.25 um wide. It is centred
-vertically, which leaves about 12 um above and below it for the east pins and the
-routes around it. The logic has a column about 52 um wide west of the stack.
+vertically, which leaves about 54 um above and below it for the east pins and the
+routes around it. The logic has a column about 85 um wide west of the stack and
+its halo.
 
 .. list-table::
    :header-rows: 1
@@ -400,16 +442,16 @@ routes around it. The logic has a column about 52 um wide west of the stack.
      - count
      - layers
    * - north
-     - ``in_*`` (589), ``in_rc_*`` (329), ``rc_*`` (331)
-     - 1,249
+     - ``in_*`` with ``in_room`` and ``in_rc_room`` (590), ``in_rc_*`` (329)
+     - 919
      - M3, M5
    * - south
-     - ``out_*``
-     - 588
+     - ``out_*`` (588), ``rc_*`` (331)
+     - 919
      - M3, M5
    * - west
-     - ``ring_in_*``, ``scan_in``, ``test_mode``, ``scan_en``, ``bist_*``,
-       resets, ``ring_clk``
+     - ``clk``, ``ring_clk``, resets, ``ring_in_*``, ``scan_en``, ``scan_in``,
+       ``bist_*``
      - 66
      - M4, M6
    * - east
@@ -417,12 +459,21 @@ routes around it. The logic has a column about 52 um wide west of the stack.
      - 29
      - M4, M6
 
-The north edge is the crowded one. Spread over the full 87 um on every second
-track of M3 (0.036 um pitch) and M5 (0.048 um pitch) it has room for about 2,110
-pins, so 1,249 use 59%. ``clk`` enters from the north.
+The north and south buses are spread over the 85 um of the logic column, on every
+second track of M3 (0.036 um pitch) and M5 (0.048 um pitch), which has room for
+about 2,060 pins, so the 919 of each edge use 45%. Clocks and resets enter from
+the west at mid-height, where the lane's trees start.
 
 Top
 ~~~
+
+The strip below was derived from the first lane outline of 87 x 218 um and no
+longer holds. The lane is now 122.58 x 303.48 um, taller than the strip, and its
+``rc_*`` bus leaves on the south edge, so the shared recirculation bus and
+``rc_req`` and ``rc_grant`` move from the north band count to the south, and
+``in_rc_room`` adds one wire a lane to the north. The strip, the band heights
+and the lane positions are to be redone with the top's first floorplan. The
+method stays as follows.
 
 The top is a strip of 1,050 x 300 um, 3.5:1. The lanes stand in one row with
 12 um channels, including one on each side of the row, between a north band and
@@ -561,9 +612,10 @@ Every flop outside the TAP is an ``SDFHx*`` mux-scan flop. These flops have only
 a QN output, so each flop inverts the scan data, and the chain definition file
 records the polarity of every chain for the test program. They also have no
 asynchronous reset, which is why the RTL resets synchronously outside the TAP. In
-scan mode the reset synchronizers pass their pin straight through
-(``test_mode``), so the tester controls the resets, and every ``hse_clock_gate``
-has its test enable on ``scan_en`` so that gated clocks run during shift.
+scan mode the reset synchronizers in the top pass their pin straight through, so
+the tester controls the resets, and every ``hse_clock_gate`` has its test enable
+on ``scan_en`` so that gated clocks run during shift. The lane has no scan mode
+input of its own.
 
 Each lane has 12 chains and the block has 8 (``scan_in[7:0]``,
 ``scan_out[7:0]``). The 12 x ``LANES`` lane chains are dealt over the 8 block
@@ -590,25 +642,30 @@ visits one or two adjacent lanes:
 
 The top flops fill the top segments so that block chains match within 2%. A lane
 with F flops has chains of F / 12, and a block chain is (12 x ``LANES`` / 8) x F /
-12 plus its top segment. The flop counts come from the first synthesis (TBC). The
-tester's scan memory must hold the longest chain, and the chains shift in
-parallel (The Fundamentals of Digital Semiconductor Testing, chapter 7, DFT and
-ATE Considerations), which is why the lengths are balanced.
+12 plus its top segment. The lane holds 13,200 flops (run r01), so a lane chain
+is about 1,100 flops. The top's flop count, and with it the top segments, comes
+from the top's first synthesis (TBC). The tester's scan memory must hold the
+longest chain, and the chains shift in parallel (The Fundamentals of Digital
+Semiconductor Testing, chapter 7, DFT and ATE Considerations), which is why the
+lengths are balanced.
 
 A lockup latch (``DLLx1``, clocked by the launching side) sits wherever a chain
 crosses between the top and a lane and wherever it crosses between ``clk`` and
 ``ring_clk``. The latch passes a newly launched bit only at the falling edge,
 which gives half a shift period of hold margin across clock trees that are
-balanced separately. The ring-domain flops of each node sit at the tail of one chain, so
-each node adds one latch. The flow stitches the chains by placement with its own
-script, because the stock DFT step adds no lockup latches.
+balanced separately. The ring-domain flops of each node sit at the tail of one
+chain, so each node adds one latch. The flow stitches the chains by placement
+with its own script, because the stock DFT step adds no lockup latches.
 
 BIST and TAP
 ------------
 
 Each lane's ``hse_mbist`` runs March C- on its four macros in parallel at
-1.06 GHz, in mode bist. The start comes from the TAP's BIST_START register, is
-synchronized into ``clk`` by ``hse_bist_ctrl`` and reaches all lanes together.
+1.06 GHz, in mode bist. Its clock is gated by ``bist_mode`` or ``rst``, so it
+runs only in bist mode and while the results are cleared, with ``scan_en`` as
+the gate's test enable. A run ends 643 ``clk`` edges after the lane sees the
+start. The start comes from the TAP's BIST_START register, is synchronized into
+``clk`` by ``hse_bist_ctrl`` and reaches all lanes together.
 ``hse_bist_ctrl`` collects done, the fail flags and the first failing addresses
 into the TAP's ``BIST_STATUS`` register and the top's ``BIST_SUMMARY``. The lane
 ring nodes take the same results into their snapshot.
@@ -624,10 +681,10 @@ Choice of LANES
 ---------------
 
 ``LANES`` is set after the first synthesis to bring the projected placed cell
-count nearest 210,000. The projection takes the trial placement's growth over
-synthesis, including tree, hold and repair cells, and the estimates were 24,000
-a lane and 18,000 at the top. The table is filled from the first synthesis and
-the trial placement.
+count nearest 210,000. The estimates were 24,000 cells a lane and 18,000 at the
+top. The lane synthesized to 103,793 cells and placed 102,303 in its trial
+placement (run r01), before clock tree and hold repair, so the lane figures
+below are lower bounds. The top has not been placed yet.
 
 .. list-table::
    :header-rows: 1
@@ -638,17 +695,20 @@ the trial placement.
      - top placed cells
      - projected total
    * - 8
+     - 102,303
      - TBC
-     - TBC
-     - TBC
+     - about 820,000 plus the top
    * - 7
+     - 102,303
      - TBC
-     - TBC
-     - TBC
+     - about 715,000 plus the top
    * - 6
+     - 102,303
      - TBC
-     - TBC
-     - TBC
+     - about 615,000 plus the top
 
-The value whose total lies nearest 210,000 is taken. The throughput section
-shows that every value from 6 to 8 meets both throughput limits.
+Every total is far above 210,000, and the rule selects 6. The throughput section
+shows that every value from 6 to 8 meets both throughput limits. The design
+stays at ``LANES`` = 8 for now, because the egress merge and the recirculation
+bus map their west and east sides, and the far and near lanes of each, for eight
+lanes. The choice between 6 and 8 is an open item.

@@ -73,9 +73,11 @@ lane-check: lane-place
 
 # TOP
 TOP_VARIANT ?= base
+# The lane's own files are read too, since the front end elaborates the lane before it is boxed.
 TOP_RTL ?= $(addprefix rtl/,hse_pkg.sv hse_top.sv hse_tap.sv hse_reset_sync.sv hse_bist_ctrl.sv \
   hse_ingress.sv hse_dispatch.sv hse_broadcast.sv hse_recirc.sv hse_egress_merge.sv \
-  hse_ring_node.sv hse_clock_gate.sv hse_sync.sv hse_lane.sv)
+  hse_ring_node.sv hse_clock_gate.sv hse_sync.sv hse_lane.sv hse_lane_in.sv hse_parser.sv hse_builder.sv \
+  hse_shift_bank.sv hse_skid.sv hse_lane_out.sv hse_mbist.sv hse_sram_64x256.sv)
 # Folder with hse_lane.lef and its slow and fast Liberty views.
 TOP_LANE_VIEWS ?= $(LANE_RESULTS)
 TOP_WORK = $(HSE_ROOT)/build/top

@@ -73,6 +73,7 @@ module hse_top
   logic dp_rst_q;
   logic ring_rst_q;
   logic mode_hold;
+  logic dp_stop;
 
   hse_reset_sync u_rst_sync (
     .clk         (clk),
@@ -94,12 +95,15 @@ module hse_top
   logic [LANES-1:0] lane_dp_rst;
   logic [LANES-1:0] lane_ring_rst;
 
+  // The ports close one cycle ahead of the datapath reset, so no beat is taken into a unit in reset.
+  assign dp_stop = core_rst || mode_hold;
+
   always_ff @(posedge clk) begin
     rst_q <= core_rst;
-    dp_rst_q <= core_rst || mode_hold;
+    dp_rst_q <= dp_stop;
     for (int l = 0; l < LANES; l++) begin
       lane_rst[l] <= core_rst;
-      lane_dp_rst[l] <= core_rst || mode_hold;
+      lane_dp_rst[l] <= dp_stop;
     end
   end
 
@@ -142,12 +146,14 @@ module hse_top
   logic [1:0]   head_eop;
   logic [31:0]  head_end_keep;
   logic [63:0]  head_user;
+  logic         head_icmp;
   logic [1:0]   head_take;
   logic         packet_in;
 
   hse_ingress u_ingress (
     .clk           (clk),
     .rst           (dp_rst_q),
+    .stop          (dp_stop),
     .ing_tdata     (ing_tdata),
     .ing_tkeep     (ing_tkeep),
     .ing_tlast     (ing_tlast),
@@ -160,20 +166,28 @@ module hse_top
     .head_eop      (head_eop),
     .head_end_keep (head_end_keep),
     .head_user     (head_user),
+    .head_icmp     (head_icmp),
     .head_take     (head_take),
     .packet_in     (packet_in)
   );
 
   // DISPATCH
   logic             rc_head_valid;
-  logic [2:0]       rc_head_lane;
   logic             rc_end;
   logic             rc_go;
+  logic [2:0]       rc_lane;
+  logic             rc_first_valid;
+  logic [2:0]       rc_first_lane;
   logic [LANES-1:0] lane_room;
+  logic [LANES-1:0] lane_rc_room;
   logic [LANES-1:0] lane_enable;
   logic             order_valid;
   logic [2:0]       order_lane;
-  logic [1:0]       order_retire;
+  logic             order_token;
+  logic [2:0]       order_retire;
+  logic [1:0]       answer_valid;
+  logic [5:0]       answer_lane;
+  logic [1:0]       answer_skip;
   logic [511:0]     beat_data;
   logic [1:0]       beat_valid;
   logic [5:0]       beat_lane;
@@ -190,17 +204,25 @@ module hse_top
     .head_sop      (head_sop),
     .head_eop      (head_eop),
     .head_end_keep (head_end_keep),
-    .head_user     (head_user),
-    .head_take     (head_take),
-    .rc_head_valid (rc_head_valid),
-    .rc_head_lane  (rc_head_lane),
-    .rc_end        (rc_end),
-    .rc_go         (rc_go),
-    .lane_room     (lane_room),
-    .lane_enable   (lane_enable),
-    .order_valid   (order_valid),
-    .order_lane    (order_lane),
-    .order_retire  (order_retire),
+    .head_user      (head_user),
+    .head_icmp      (head_icmp),
+    .head_take      (head_take),
+    .rc_head_valid  (rc_head_valid),
+    .rc_end         (rc_end),
+    .rc_go          (rc_go),
+    .rc_lane        (rc_lane),
+    .rc_first_valid (rc_first_valid),
+    .rc_first_lane  (rc_first_lane),
+    .lane_room      (lane_room),
+    .lane_rc_room   (lane_rc_room),
+    .lane_enable    (lane_enable),
+    .order_valid    (order_valid),
+    .order_lane     (order_lane),
+    .order_token    (order_token),
+    .order_retire   (order_retire),
+    .answer_valid   (answer_valid),
+    .answer_lane    (answer_lane),
+    .answer_skip    (answer_skip),
     .beat_data     (beat_data),
     .beat_valid    (beat_valid),
     .beat_lane     (beat_lane),
@@ -211,12 +233,12 @@ module hse_top
   );
 
   // BROADCAST
-  logic [511:0]       in_data;
+  logic [1023:0]      in_data;
   logic [LANES*2-1:0] in_sel;
-  logic [1:0]         in_sop;
-  logic [1:0]         in_eop;
-  logic [5:0]         in_bytes;
-  logic [63:0]        in_user;
+  logic [3:0]         in_sop;
+  logic [3:0]         in_eop;
+  logic [11:0]        in_bytes;
+  logic [127:0]       in_user;
 
   hse_broadcast u_broadcast (
     .clk           (clk),
@@ -264,9 +286,11 @@ module hse_top
     .rc_req      (rc_req),
     .rc_grant    (rc_grant),
     .head_valid  (rc_head_valid),
-    .head_lane   (rc_head_lane),
     .go          (rc_go),
+    .go_lane     (rc_lane),
     .stream_end  (rc_end),
+    .first_valid (rc_first_valid),
+    .first_lane  (rc_first_lane),
     .in_rc_data  (in_rc_data),
     .in_rc_sel   (in_rc_sel),
     .in_rc_sop   (in_rc_sop),
@@ -288,9 +312,14 @@ module hse_top
   hse_egress_merge u_egress_merge (
     .clk          (clk),
     .rst          (dp_rst_q),
+    .stop         (dp_stop),
     .order_valid  (order_valid),
     .order_lane   (order_lane),
+    .order_token  (order_token),
     .order_retire (order_retire),
+    .answer_valid (answer_valid),
+    .answer_lane  (answer_lane),
+    .answer_skip  (answer_skip),
     .out_data     (out_data),
     .out_valid    (out_valid),
     .out_eop      (out_eop),
@@ -367,19 +396,22 @@ module hse_top
   logic [LANES*12-1:0] lane_scan_out;
 
   for (genvar l = 0; l < LANES; l++) begin : u_lane
+    localparam int H = (l < LANES / 2) ? 0 : 1;
+
     hse_lane u_lane (
       .clk            (clk),
       .rst            (lane_rst[l]),
       .dp_rst         (lane_dp_rst[l]),
       .ring_clk       (ring_clk),
       .ring_rst       (lane_ring_rst[l]),
-      .in_data        (in_data),
+      .in_data        (in_data[512*H +: 512]),
       .in_sel         (in_sel[2*l +: 2]),
-      .in_sop         (in_sop),
-      .in_eop         (in_eop),
-      .in_bytes       (in_bytes),
-      .in_user        (in_user),
+      .in_sop         (in_sop[2*H +: 2]),
+      .in_eop         (in_eop[2*H +: 2]),
+      .in_bytes       (in_bytes[6*H +: 6]),
+      .in_user        (in_user[64*H +: 64]),
       .in_room        (lane_room[l]),
+      .in_rc_room     (lane_rc_room[l]),
       .in_rc_data     (in_rc_data),
       .in_rc_sel      (in_rc_sel[l]),
       .in_rc_sop      (in_rc_sop),
@@ -405,7 +437,6 @@ module hse_top
       .ring_in_valid  (ring_valid[l]),
       .ring_out_data  (ring_data[l+1]),
       .ring_out_valid (ring_valid[l+1]),
-      .test_mode      (test_mode),
       .scan_en        (scan_en),
       .scan_in        (12'd0),
       .scan_out       (lane_scan_out[12*l +: 12]),

@@ -8,8 +8,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # DRIVERS AND LOADS
-# Clock ports get no driving cell, because the lane's timing views would carry its delay into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views are written from a copy of these constraints without the clock ports' driving cell,
+# since a view would carry that delay into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

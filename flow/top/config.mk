@@ -14,13 +14,14 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-# Until the lane has its own views, synthesis keeps it as an empty box with its ports.
-export SYNTH_BLACKBOXES = $(if $(HSE_LANE_VIEWS),,hse_lane)
+# The lane is a hardened block: synthesis keeps it as a box with its ports, and its views give it
+# a body from the floorplan on. Its RTL is read only for the ports, and that needs the SRAM's cell.
+export SYNTH_BLACKBOXES = hse_lane
 
 # CORNERS
 # The lane's abstract and its timing views at both corners.
 export ADDITIONAL_LEFS = $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane.lef)
-export ADDITIONAL_LIBS = $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_slow.lib)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_slow.lib)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_fast.lib)

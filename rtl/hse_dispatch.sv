@@ -1,0 +1,364 @@
+// Dispatcher that sends one fresh or recirculated pass a cycle to a lane and writes the order list.
+module hse_dispatch
+  import hse_pkg::*;
+#(
+  parameter int ORDER_DEPTH = 64,
+  parameter int RC_RESERVE = 9
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // FRESH HEAD
+  input  logic [511:0]     head_data,
+  input  logic [1:0]       head_valid,
+  input  logic [1:0]       head_sop,
+  input  logic [1:0]       head_eop,
+  input  logic [31:0]      head_end_keep,
+  input  logic [63:0]      head_user,
+  input  logic             head_icmp,       // the starting packet may be an ICMP error
+  output logic [1:0]       head_take,
+
+  // RECIRCULATED HEAD
+  input  logic             rc_head_valid,
+  input  logic             rc_end,          // last segment of the recirculated pass leaves
+  output logic             rc_go,
+  output logic [2:0]       rc_lane,
+  input  logic             rc_first_valid,  // a first pass arrives on the recirculation bus
+  input  logic [2:0]       rc_first_lane,
+
+  // LANE FLAGS
+  input  logic [LANES-1:0] lane_room,
+  input  logic [LANES-1:0] lane_rc_room,
+  input  logic [LANES-1:0] lane_enable,
+
+  // ORDER LIST
+  output logic             order_valid,
+  output logic [2:0]       order_lane,
+  output logic             order_token,
+  input  logic [2:0]       order_retire,
+  input  logic [1:0]       answer_valid,    // a token-holding pass was answered, one per merge side
+  input  logic [5:0]       answer_lane,
+  input  logic [1:0]       answer_skip,
+
+  // DISPATCHED BEAT
+  output logic [511:0]     beat_data,
+  output logic [1:0]       beat_valid,
+  output logic [5:0]       beat_lane,       // lane of segment 1, lane of segment 0
+  output logic [1:0]       beat_sop,
+  output logic [1:0]       beat_eop,
+  output logic [31:0]      beat_end_keep,
+  output logic [63:0]      beat_user
+);
+
+  localparam int COUNT_BITS = $clog2(ORDER_DEPTH + 1);
+  localparam int REUSE_CYCLES = 8;
+  localparam int AGE_LIMIT = 8;
+  localparam int WEST = LANES / 2;
+  localparam int TOKEN_BITS = $clog2(LANES + 1);
+
+  // Lanes are visited west and east in turn, so that neighbouring order entries use both merge sides.
+  function automatic logic [2:0] rotation(input int position);
+    if (position >= 2 * WEST) begin
+      return 3'(position);
+    end else if (position % 2 == 0) begin
+      return 3'(position / 2);
+    end else begin
+      return 3'(WEST + position / 2);
+    end
+  endfunction
+
+  // LANE STATE
+  logic [2:0]       reuse_count [LANES];
+  logic [LANES-1:0] open_lane;               // registered in_room and enable
+  logic [LANES-1:0] open_rc;                 // registered in_rc_room and enable
+  logic             fresh_active;
+  logic [2:0]       fresh_lane;
+  logic             rc_active;
+  logic [2:0]       rc_busy_lane;
+  logic [LANES-1:0] free;
+  logic [LANES-1:0] fresh_ok;
+  logic [LANES-1:0] rc_ok;
+  logic             kept_valid;
+  logic [2:0]       kept_lane;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      free[l] = (reuse_count[l] == 3'd0)
+             && !(fresh_active && fresh_lane == 3'(l))
+             && !(rc_active && rc_busy_lane == 3'(l));
+      fresh_ok[l] = free[l] && open_lane[l] && !(kept_valid && kept_lane == 3'(l));
+      rc_ok[l] = free[l] && open_rc[l];
+    end
+  end
+
+  // ORDER LIST SPACE
+  // Fresh passes leave room in the order list for the recirculated passes that the
+  // recirculation bus may need to drain before the oldest entry can retire.
+  logic [COUNT_BITS-1:0] outstanding;
+  logic                  fresh_room;
+  logic                  rc_room;
+
+  assign fresh_room = outstanding < COUNT_BITS'(ORDER_DEPTH - RC_RESERVE);
+  assign rc_room = outstanding < COUNT_BITS'(ORDER_DEPTH);
+
+  // FRESH HEAD
+  logic has_start;
+  logic start_seg0;
+  logic tail_seg0;
+
+  assign start_seg0 = head_valid[0] && head_sop[0];
+  assign has_start = start_seg0 || (head_valid[1] && head_sop[1]);
+  assign tail_seg0 = head_valid[0] && !head_sop[0];
+
+  // LANE CHOICE
+  logic [2:0] last_position;
+  logic [2:0] new_lane;
+  logic [2:0] new_position;
+  logic       lane_found;
+  logic [2:0] rc_pick;
+  logic       rc_found;
+  logic [2:0] keep_pick;
+  logic       keep_found;
+
+  always_comb begin
+    int position;
+    new_lane = rotation(int'(last_position));
+    new_position = last_position;
+    lane_found = 1'b0;
+    rc_pick = '0;
+    rc_found = 1'b0;
+    keep_pick = '0;
+    keep_found = 1'b0;
+    for (int i = 1; i <= LANES; i++) begin
+      position = int'(last_position) + i;
+      if (position >= LANES) begin
+        position = position - LANES;
+      end
+      if (!lane_found && fresh_ok[rotation(position)]) begin
+        new_lane = rotation(position);
+        new_position = 3'(position);
+        lane_found = 1'b1;
+      end
+      if (!rc_found && rc_ok[rotation(position)]) begin
+        rc_pick = rotation(position);
+        rc_found = 1'b1;
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      position = int'(last_position) - i;
+      if (position < 0) begin
+        position = position + LANES;
+      end
+      if (!keep_found && open_rc[rotation(position)]) begin
+        keep_pick = rotation(position);
+        keep_found = 1'b1;
+      end
+    end
+    if (kept_valid && rc_ok[kept_lane]) begin
+      rc_pick = kept_lane;
+    end
+  end
+
+  // ICMP TOKENS
+  // A pass that may be an ICMP error holds one of LANES tokens until its answer retires, or until its second
+  // pass is answered. So no more than LANES second passes can be pending, and a lane without in_rc_room holds
+  // one of them, which leaves a lane with in_rc_room for a waiting head.
+  logic [TOKEN_BITS-1:0] tokens;
+  logic                  token_free;
+
+  assign token_free = tokens != '0;
+
+  // AGING
+  logic [3:0] fresh_age;
+  logic [3:0] rc_age;
+  logic       fresh_want;
+  logic       rc_want;
+  logic       pick_fresh;
+  logic       pick_rc;
+
+  assign fresh_want = has_start && lane_found && fresh_room && (!head_icmp || token_free);
+  assign rc_want = rc_head_valid && rc_found && rc_room;
+  assign pick_rc = rc_want && (!fresh_want || rc_age >= fresh_age);
+  assign pick_fresh = fresh_want && !pick_rc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_age <= '0;
+      rc_age <= '0;
+    end else begin
+      if (!has_start || pick_fresh) begin
+        fresh_age <= '0;
+      end else if (fresh_age != 4'(AGE_LIMIT)) begin
+        fresh_age <= fresh_age + 4'd1;
+      end
+
+      if (!rc_head_valid || pick_rc) begin
+        rc_age <= '0;
+      end else if (rc_age != 4'(AGE_LIMIT)) begin
+        rc_age <= rc_age + 4'd1;
+      end
+    end
+  end
+
+  // KEPT LANE
+  // While the head waits, one lane with in_rc_room takes no fresh pass, so the head gets it once its
+  // reuse time is over.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_valid <= 1'b0;
+      kept_lane <= '0;
+    end else if (!rc_head_valid || pick_rc) begin
+      kept_valid <= 1'b0;
+    end else if (!kept_valid || !open_rc[kept_lane]) begin
+      kept_valid <= keep_found;
+      kept_lane <= keep_pick;
+    end
+  end
+
+  // TOKEN COUNT
+  // A skip answer of a token-holding pass is a recirculated first pass when its lane has sent more first
+  // passes on the recirculation bus than such skips have used. Every first pass reaches the bus count
+  // before its own skip answer, because the lane sends the whole pass before the skip. A dropped pass and a
+  // recirculated one of the same lane may still swap in this pairing: the drop then keeps its token and the
+  // later skip of the recirculated pass frees one instead. Each bus count is used by exactly one skip of
+  // that lane, so every lane releases its tokens in full, and a swap only delays a release, never brings
+  // one forward, so the count never exceeds the passes that still need a token.
+  logic [3:0]            seen [LANES];
+  logic [TOKEN_BITS-1:0] released;
+
+  always_comb begin
+    released = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (answer_valid[s] && !(answer_skip[s] && seen[answer_lane[3*s +: 3]] != 4'd0)) begin
+        released = released + TOKEN_BITS'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [3:0] used;
+      used = '0;
+      for (int s = 0; s < 2; s++) begin
+        if (answer_valid[s] && answer_skip[s] && answer_lane[3*s +: 3] == 3'(l) && seen[l] != 4'd0) begin
+          used = used + 4'd1;
+        end
+      end
+      if (rst) begin
+        seen[l] <= '0;
+      end else begin
+        seen[l] <= seen[l] + 4'(rc_first_valid && rc_first_lane == 3'(l)) - used;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tokens <= TOKEN_BITS'(LANES);
+    end else begin
+      tokens <= tokens - TOKEN_BITS'(pick_fresh && head_icmp) + released;
+    end
+  end
+
+  // SEGMENTS TAKEN
+  // Without a lane the tail in segment 0 still goes, so that its lane finishes the packet.
+  always_comb begin
+    if (!has_start || pick_fresh) begin
+      head_take = head_valid;
+    end else begin
+      head_take = {1'b0, tail_seg0};
+    end
+  end
+
+  // STREAM STATE
+  logic last_taken_eop;
+
+  assign last_taken_eop = head_take[1] ? head_eop[1] : head_eop[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_active <= 1'b0;
+      fresh_lane <= '0;
+      last_position <= 3'(LANES - 1);
+      rc_active <= 1'b0;
+      rc_busy_lane <= '0;
+    end else begin
+      if (head_take != 2'b00) begin
+        fresh_active <= !last_taken_eop;
+      end
+      if (pick_fresh) begin
+        fresh_lane <= new_lane;
+        last_position <= new_position;
+      end
+
+      if (pick_rc) begin
+        rc_active <= 1'b1;
+        rc_busy_lane <= rc_pick;
+      end else if (rc_end) begin
+        rc_active <= 1'b0;
+      end
+    end
+  end
+
+  // REUSE TIMERS
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (rst) begin
+        reuse_count[l] <= '0;
+      end else if ((pick_fresh && new_lane == 3'(l)) || (pick_rc && rc_pick == 3'(l))) begin
+        reuse_count[l] <= 3'(REUSE_CYCLES - 1);
+      end else if (reuse_count[l] != 3'd0) begin
+        reuse_count[l] <= reuse_count[l] - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_lane <= '0;
+      open_rc <= '0;
+    end else begin
+      open_lane <= lane_room & lane_enable;
+      open_rc <= lane_rc_room & lane_enable;
+    end
+  end
+
+  // ORDER ENTRY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_valid <= 1'b0;
+      order_lane <= '0;
+      order_token <= 1'b0;
+      rc_go <= 1'b0;
+      rc_lane <= '0;
+      outstanding <= '0;
+    end else begin
+      order_valid <= pick_fresh || pick_rc;
+      order_lane <= pick_rc ? rc_pick : new_lane;
+      order_token <= pick_rc || head_icmp;
+      rc_go <= pick_rc;
+      rc_lane <= rc_pick;
+      outstanding <= outstanding + COUNT_BITS'(pick_fresh || pick_rc) - COUNT_BITS'(order_retire);
+    end
+  end
+
+  // DISPATCHED BEAT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 2'b00;
+    end else begin
+      beat_valid <= head_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= head_data;
+    beat_lane[2:0] <= start_seg0 ? new_lane : fresh_lane;
+    beat_lane[5:3] <= has_start ? new_lane : fresh_lane;
+    beat_sop <= head_sop & head_take;
+    beat_eop <= head_eop & head_take;
+    beat_end_keep <= head_end_keep;
+    beat_user <= head_user;
+  end
+
+endmodule

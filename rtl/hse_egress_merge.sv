@@ -1,0 +1,590 @@
+// Egress merge: lane answers back into one packed stream in dispatch order.
+module hse_egress_merge
+  import hse_pkg::*;
+#(
+  parameter int ORDER_DEPTH = 64,
+  parameter int SIDE_DEPTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 stop,           // reset starts next cycle
+
+  // ORDER LIST
+  input  logic                 order_valid,
+  input  logic [2:0]           order_lane,
+  input  logic                 order_token,    // the pass holds an ICMP token
+  output logic [2:0]           order_retire,
+
+  // TOKEN ANSWERS, ONE PER SIDE
+  output logic [1:0]           answer_valid,
+  output logic [5:0]           answer_lane,
+  output logic [1:0]           answer_skip,
+
+  // LANE OUTPUTS
+  input  logic [LANES*512-1:0] out_data,
+  input  logic [LANES*2-1:0]   out_valid,
+  input  logic [LANES*2-1:0]   out_eop,
+  input  logic [LANES*6-1:0]   out_bytes,
+  input  logic [LANES*64-1:0]  out_user,
+  input  logic [LANES-1:0]     out_skip,
+  output logic [LANES-1:0]     out_ready,
+
+  // EGRESS PINS
+  output logic [511:0]         egr_tdata,
+  output logic [63:0]          egr_tkeep,
+  output logic [1:0]           egr_tlast,
+  output logic [127:0]         egr_tuser,
+  output logic [1:0]           egr_tvalid,
+  input  logic                 egr_tready,
+
+  output logic                 packet_out
+);
+
+  localparam int WEST = LANES / 2;
+  localparam int POINTER_BITS = $clog2(ORDER_DEPTH);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
+  localparam int SIDE_BITS = $clog2(SIDE_DEPTH + 1);
+  localparam int KIND_BITS = COUNT_BITS;
+  localparam int RESOLVED = 4;
+
+  // One beat of a side queue: a lane beat with its packet start flag.
+  typedef struct packed {
+    logic [511:0] data;
+    logic [1:0]   valid;
+    logic [1:0]   eop;
+    logic [5:0]   bytes;
+    logic [63:0]  user;
+    logic         sop;
+  } beat_t;
+
+  // SIDE OUTPUTS TO THE ROOT
+  beat_t                 side_head [2];
+  beat_t                 side_second [2];
+  logic [SIDE_BITS-1:0]  side_count [2];
+  logic [1:0]            side_pop [2];
+  logic [1:0]            kind_head [2];
+  logic [KIND_BITS-1:0]  kind_count [2];
+  logic [1:0]            kind_pop [2];
+  logic [1:0]            root_pop;
+
+  // SIDES
+  // Each side serves its own lanes in its own share of the order list. Only the lane of the side's oldest
+  // entry has out_ready, and the hand-over to the next entry's lane happens in the cycle the old one ends.
+  // The two lanes away from the centre pass one register at the lane pair before the side queue, the two
+  // near lanes write it directly. A far lane that follows a near one leaves a one-cycle gap, and a near lane
+  // that follows a far one starts a cycle late so that the two never write the queue together.
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    localparam int BASE = (s == 0) ? 0 : WEST;
+    localparam int SIZE = (s == 0) ? WEST : LANES - WEST;
+
+    // LANE VIEW
+    logic [511:0] lane_data [4];
+    logic [1:0]   lane_valid [4];
+    logic [1:0]   lane_eop [4];
+    logic [5:0]   lane_bytes [4];
+    logic [63:0]  lane_user [4];
+    logic [3:0]   lane_skip;
+    logic [3:0]   ready;
+    logic [3:0]   far;
+
+    for (genvar k = 0; k < 4; k++) begin : g_view
+      if (k < SIZE) begin : g_lane
+        assign lane_data[k] = out_data[512*(BASE+k) +: 512];
+        assign lane_valid[k] = out_valid[2*(BASE+k) +: 2];
+        assign lane_eop[k] = out_eop[2*(BASE+k) +: 2];
+        assign lane_bytes[k] = out_bytes[6*(BASE+k) +: 6];
+        assign lane_user[k] = out_user[64*(BASE+k) +: 64];
+        assign lane_skip[k] = out_skip[BASE+k];
+        assign out_ready[BASE+k] = ready[k];
+      end else begin : g_absent
+        assign lane_data[k] = '0;
+        assign lane_valid[k] = 2'b00;
+        assign lane_eop[k] = 2'b00;
+        assign lane_bytes[k] = '0;
+        assign lane_user[k] = '0;
+        assign lane_skip[k] = 1'b0;
+      end
+      assign far[k] = (s == 0) ? (k < 2) : (k >= 2);
+    end
+
+    // SHARE OF THE ORDER LIST
+    logic [2:0]            entry_lane [ORDER_DEPTH];   // local lane and token flag
+    logic [POINTER_BITS-1:0] entry_write;
+    logic [POINTER_BITS-1:0] entry_read;
+    logic [COUNT_BITS-1:0] entry_count;
+    logic                  push;
+    logic [2:0]            current;
+    logic [2:0]            following;
+
+    assign push = order_valid && ((order_lane >= 3'(WEST)) == (s == 1));
+    assign current = entry_lane[entry_read];
+    assign following = entry_lane[entry_read + POINTER_BITS'(1)];
+
+    // TRANSFERS
+    logic [3:0] take;
+    logic [3:0] ends;
+    logic       take_any;
+    logic       end_any;
+    logic       take_skip;
+    logic       take_beat;
+    logic       take_far;
+    logic       started;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        take[k] = ready[k] && (lane_valid[k] != 2'b00 || lane_skip[k]);
+        ends[k] = take[k] && (lane_skip[k] || (lane_eop[k] & lane_valid[k]) != 2'b00);
+      end
+    end
+
+    assign take_any = |take;
+    assign end_any = |ends;
+    assign take_skip = |(take & lane_skip);
+    assign take_beat = take_any && !take_skip;
+    assign take_far = |(take & far);
+
+    assign answer_valid[s] = end_any && current[2];
+    assign answer_lane[3*s +: 3] = 3'(BASE) + 3'(current[1:0]);
+    assign answer_skip[s] = take_skip;
+
+    // PAIR REGISTER
+    beat_t far_beat;
+    logic  far_full;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        far_full <= 1'b0;
+      end else begin
+        far_full <= take_beat && take_far;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      far_beat.data <= take[s == 0 ? 1 : 3] ? lane_data[s == 0 ? 1 : 3] : lane_data[s == 0 ? 0 : 2];
+      far_beat.valid <= take[s == 0 ? 1 : 3] ? lane_valid[s == 0 ? 1 : 3] : lane_valid[s == 0 ? 0 : 2];
+      far_beat.eop <= take[s == 0 ? 1 : 3] ? lane_eop[s == 0 ? 1 : 3] : lane_eop[s == 0 ? 0 : 2];
+      far_beat.bytes <= take[s == 0 ? 1 : 3] ? lane_bytes[s == 0 ? 1 : 3] : lane_bytes[s == 0 ? 0 : 2];
+      far_beat.user <= take[s == 0 ? 1 : 3] ? lane_user[s == 0 ? 1 : 3] : lane_user[s == 0 ? 0 : 2];
+      far_beat.sop <= !started;
+    end
+
+    // QUEUE WRITE
+    beat_t near_beat;
+    beat_t write_beat;
+    logic  write;
+    logic  near_second;
+
+    assign near_second = take[s == 0 ? 3 : 1];
+    assign near_beat.data = near_second ? lane_data[s == 0 ? 3 : 1] : lane_data[s == 0 ? 2 : 0];
+    assign near_beat.valid = near_second ? lane_valid[s == 0 ? 3 : 1] : lane_valid[s == 0 ? 2 : 0];
+    assign near_beat.eop = near_second ? lane_eop[s == 0 ? 3 : 1] : lane_eop[s == 0 ? 2 : 0];
+    assign near_beat.bytes = near_second ? lane_bytes[s == 0 ? 3 : 1] : lane_bytes[s == 0 ? 2 : 0];
+    assign near_beat.user = near_second ? lane_user[s == 0 ? 3 : 1] : lane_user[s == 0 ? 2 : 0];
+    assign near_beat.sop = !started;
+
+    assign write = far_full || (take_beat && !take_far);
+    assign write_beat = far_full ? far_beat : near_beat;
+
+    // SIDE QUEUE
+    beat_t                queue [SIDE_DEPTH];
+    logic [SIDE_BITS-1:0] queue_count;
+    logic [SIDE_BITS-1:0] queue_kept;
+    logic [SIDE_BITS-1:0] queue_count_next;
+
+    assign queue_kept = queue_count - SIDE_BITS'(side_pop[s]);
+    assign queue_count_next = queue_kept + SIDE_BITS'(write);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_count <= '0;
+      end else begin
+        queue_count <= queue_count_next;
+      end
+      for (int i = 0; i < SIDE_DEPTH; i++) begin
+        if (write && SIDE_BITS'(i) == queue_kept) begin
+          queue[i] <= write_beat;
+        end else if (i + 1 < SIDE_DEPTH && side_pop[s] == 2'd1) begin
+          queue[i] <= queue[(i + 1) % SIDE_DEPTH];
+        end else if (i + 2 < SIDE_DEPTH && side_pop[s] == 2'd2) begin
+          queue[i] <= queue[(i + 2) % SIDE_DEPTH];
+        end
+      end
+    end
+
+    assign side_head[s] = queue[0];
+    assign side_second[s] = queue[SIDE_DEPTH > 1 ? 1 : 0];
+    assign side_count[s] = queue_count;
+
+    // ENTRY KINDS
+    // A pass answered by a token takes no queue space, but its kind is needed at the root in order.
+    logic                 kind [ORDER_DEPTH];
+    logic [POINTER_BITS-1:0] kind_write;
+    logic [POINTER_BITS-1:0] kind_read;
+    logic                 first_take;
+
+    assign first_take = take_any && !started;
+    assign kind_head[s] = {kind[kind_read + POINTER_BITS'(1)], kind[kind_read]};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        kind_write <= '0;
+        kind_read <= '0;
+        kind_count[s] <= '0;
+      end else begin
+        kind_write <= kind_write + POINTER_BITS'(first_take);
+        kind_read <= kind_read + POINTER_BITS'(kind_pop[s]);
+        kind_count[s] <= kind_count[s] + KIND_BITS'(first_take) - KIND_BITS'(kind_pop[s]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (first_take) begin
+        kind[kind_write] <= !take_skip;
+      end
+    end
+
+    // ENTRY ADVANCE
+    logic [COUNT_BITS-1:0] entry_left;
+    logic [2:0]            next_entry;
+    logic                  next_valid;
+    logic                  credit;
+    logic                  near_wait;
+
+    assign entry_left = entry_count - COUNT_BITS'(end_any);
+    assign next_valid = entry_left != '0 || push;
+
+    always_comb begin
+      if (entry_left == '0) begin
+        next_entry = {order_token, 2'(order_lane - ((s == 1) ? 3'(WEST) : 3'd0))};
+      end else if (end_any) begin
+        next_entry = following;
+      end else begin
+        next_entry = current;
+      end
+    end
+
+    // Every beat that a transfer in the next cycle could still add must find a queue place.
+    assign credit = SIDE_BITS'(queue_count_next) + SIDE_BITS'(take_beat && take_far) < SIDE_BITS'(SIDE_DEPTH);
+    assign near_wait = end_any && take_far && !far[next_entry[1:0]];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_write <= '0;
+        entry_read <= '0;
+        entry_count <= '0;
+        started <= 1'b0;
+        ready <= '0;
+      end else begin
+        entry_write <= entry_write + POINTER_BITS'(push);
+        entry_read <= entry_read + POINTER_BITS'(end_any);
+        entry_count <= entry_left + COUNT_BITS'(push);
+        started <= !end_any && (started || take_any);
+        for (int k = 0; k < 4; k++) begin
+          ready[k] <= (k < SIZE) && next_valid && next_entry[1:0] == 2'(k) && credit && !near_wait;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry_lane[entry_write] <= {order_token, 2'(order_lane - ((s == 1) ? 3'(WEST) : 3'd0))};
+      end
+    end
+  end
+
+  // ROOT ORDER
+  // The root keeps the side of every entry. Token entries retire here as soon as their kind is known,
+  // two entries a cycle, and packets move on to the packing list.
+  logic                    root_side [ORDER_DEPTH];
+  logic [POINTER_BITS-1:0] root_write;
+  logic [POINTER_BITS-1:0] root_read;
+  logic [COUNT_BITS-1:0]   root_count;
+  logic                    side_0;
+  logic                    side_1;
+  logic                    known_0;
+  logic                    known_1;
+  logic                    packet_0;
+  logic                    packet_1;
+  logic                    sort_0;
+  logic                    sort_1;
+  logic [2:0]              resolved_free;
+
+  assign side_0 = root_side[root_read];
+  assign side_1 = root_side[root_read + POINTER_BITS'(1)];
+  assign known_0 = root_count != '0 && kind_count[side_0] != '0;
+  assign known_1 = root_count > COUNT_BITS'(1)
+                && kind_count[side_1] > KIND_BITS'(side_1 == side_0 ? 1 : 0);
+  assign packet_0 = kind_head[side_0][0];
+  assign packet_1 = kind_head[side_1][side_1 == side_0 ? 1 : 0];
+  assign sort_0 = known_0 && (!packet_0 || resolved_free != 3'd0);
+  assign sort_1 = sort_0 && known_1
+               && (!packet_1 || resolved_free > 3'(packet_0));
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      kind_pop[s] = 2'(sort_0 && side_0 == 1'(s)) + 2'(sort_1 && side_1 == 1'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      root_write <= '0;
+      root_read <= '0;
+      root_count <= '0;
+    end else begin
+      root_write <= root_write + POINTER_BITS'(order_valid);
+      root_read <= root_read + POINTER_BITS'(sort_0) + POINTER_BITS'(sort_1);
+      root_count <= root_count + COUNT_BITS'(order_valid) - COUNT_BITS'(sort_0) - COUNT_BITS'(sort_1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_valid) begin
+      root_side[root_write] <= order_lane >= 3'(WEST);
+    end
+  end
+
+  // PACKING LIST
+  logic [RESOLVED-1:0] resolved;
+  logic [2:0]          resolved_count;
+  logic [2:0]          resolved_kept;
+
+  assign resolved_free = 3'(RESOLVED) - resolved_count;
+  assign resolved_kept = resolved_count - 3'(root_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resolved_count <= '0;
+    end else begin
+      resolved_count <= resolved_kept + 3'(sort_0 && packet_0) + 3'(sort_1 && packet_1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [RESOLVED-1:0] shifted;
+    shifted = resolved >> root_pop;
+    for (int i = 0; i < RESOLVED; i++) begin
+      if (sort_0 && packet_0 && 3'(i) == resolved_kept) begin
+        shifted[i] = side_0;
+      end
+      if (sort_1 && packet_1 && 3'(i) == resolved_kept + 3'(sort_0 && packet_0)) begin
+        shifted[i] = side_1;
+      end
+    end
+    resolved <= shifted;
+  end
+
+  assign order_retire = 3'(sort_0 && !packet_0) + 3'(sort_1 && !packet_1) + 3'(root_pop);
+
+  // ROOT PACKING
+  // Segments leave in stream order: the carried segment, the head beat of the current packet and, when
+  // that beat ends the packet in segment 0, the first beat of the next packet. A segment that does not
+  // fit is carried, which is how a packet starts in segment 1.
+  logic         can_push;
+  logic         current_side;
+  logic         next_side;
+  beat_t        head;
+  beat_t        first;
+  logic         head_ok;
+  logic         first_ok;
+  logic         carry_full;
+  logic         carry_eop;
+  logic [255:0] carry_data;
+  logic [5:0]   carry_bytes;
+  logic         head_ends;
+  logic         head_short;
+
+  assign current_side = resolved[0];
+  assign next_side = resolved[1];
+  assign head = side_head[current_side];
+  assign first = (next_side == current_side) ? side_second[current_side] : side_head[next_side];
+  assign head_ok = resolved_count != 3'd0 && side_count[current_side] != '0;
+  assign first_ok = head_ok && resolved_count > 3'd1
+                 && side_count[next_side] > SIDE_BITS'(next_side == current_side ? 1 : 0);
+  assign head_ends = (head.eop & head.valid) != 2'b00;
+  assign head_short = head.valid == 2'b01;
+
+  logic         push_beat;
+  logic [1:0]   new_valid;
+  logic [255:0] seg_data [2];
+  logic         seg_eop [2];
+  logic         seg_sop [2];
+  logic [5:0]   seg_bytes [2];
+  logic [63:0]  seg_user [2];
+  logic         carry_load;
+  logic [255:0] carry_data_next;
+  logic         carry_eop_next;
+  logic [5:0]   carry_bytes_next;
+
+  always_comb begin
+    push_beat = 1'b0;
+    new_valid = 2'b00;
+    carry_load = 1'b0;
+    carry_data_next = head.data[511:256];
+    carry_eop_next = head.eop[1];
+    carry_bytes_next = head.bytes;
+    root_pop = '0;
+    for (int s = 0; s < 2; s++) begin
+      side_pop[s] = '0;
+    end
+
+    seg_data[0] = head.data[255:0];
+    seg_eop[0] = head.eop[0];
+    seg_sop[0] = head.sop;
+    seg_bytes[0] = head.bytes;
+    seg_user[0] = head.user;
+    seg_data[1] = head.data[511:256];
+    seg_eop[1] = head.eop[1];
+    seg_sop[1] = 1'b0;
+    seg_bytes[1] = head.bytes;
+    seg_user[1] = head.user;
+
+    if (carry_full) begin
+      seg_data[0] = carry_data;
+      seg_eop[0] = carry_eop;
+      seg_sop[0] = 1'b0;
+      seg_bytes[0] = carry_bytes;
+      seg_data[1] = head.data[255:0];
+      seg_eop[1] = head.eop[0];
+      seg_sop[1] = head.sop;
+      seg_bytes[1] = head.bytes;
+      if (can_push && head_ok) begin
+        push_beat = 1'b1;
+        new_valid = 2'b11;
+        carry_load = !head_short;
+        side_pop[current_side] = 2'd1;
+        root_pop = 2'(head_ends);
+      end else if (can_push && carry_eop) begin
+        push_beat = 1'b1;
+        new_valid = 2'b01;
+      end
+    end else if (can_push && head_ok) begin
+      push_beat = 1'b1;
+      side_pop[current_side] = 2'd1;
+      root_pop = 2'(head_ends);
+      if (!head_short) begin
+        new_valid = 2'b11;
+      end else if (head_ends && first_ok) begin
+        new_valid = 2'b11;
+        seg_data[1] = first.data[255:0];
+        seg_eop[1] = first.eop[0];
+        seg_sop[1] = 1'b1;
+        seg_bytes[1] = first.bytes;
+        seg_user[1] = first.user;
+        carry_load = first.valid[1];
+        carry_data_next = first.data[511:256];
+        carry_eop_next = first.eop[1];
+        carry_bytes_next = first.bytes;
+        side_pop[next_side] = side_pop[next_side] + 2'd1;
+        root_pop = 2'd1 + 2'((first.eop & first.valid) != 2'b00);
+      end else begin
+        new_valid = 2'b01;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_full <= 1'b0;
+    end else if (push_beat) begin
+      carry_full <= carry_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carry_load) begin
+      carry_data <= carry_data_next;
+      carry_eop <= carry_eop_next;
+      carry_bytes <= carry_bytes_next;
+    end
+  end
+
+  // EGRESS FIELDS
+  logic [511:0] new_data;
+  logic [63:0]  new_keep;
+  logic [1:0]   new_last;
+  logic [127:0] new_user;
+  logic         new_start;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      new_data[256*h +: 256] = seg_data[h];
+      new_last[h] = new_valid[h] && seg_eop[h];
+      new_user[64*h +: 64] = (new_valid[h] && seg_sop[h]) ? seg_user[h] : 64'd0;
+      for (int k = 0; k < 32; k++) begin
+        new_keep[32*h + k] = new_valid[h] && (!seg_eop[h] || 6'(k) < seg_bytes[h]);
+      end
+    end
+  end
+
+  assign new_start = (new_valid[0] && seg_sop[0]) || (new_valid[1] && seg_sop[1]);
+
+  // EGRESS REGISTERS
+  // The main register drives the pins and holds while egr_tready is low. The spare takes the beat that
+  // was already under way, so egr_tready reaches only these two registers.
+  logic         out_main_full;
+  logic         out_spare_full;
+  logic         main_start;
+  logic         spare_start;
+  logic [511:0] spare_data;
+  logic [63:0]  spare_keep;
+  logic [1:0]   spare_last;
+  logic [127:0] spare_user;
+  logic [1:0]   spare_valid;
+  logic         pop;
+
+  assign can_push = !out_spare_full;
+  assign out_main_full = egr_tvalid != 2'b00;
+  assign out_spare_full = spare_valid != 2'b00;
+  assign pop = out_main_full && egr_tready;
+  assign packet_out = pop && main_start;
+
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      egr_tvalid <= 2'b00;
+      spare_valid <= 2'b00;
+    end else if (!out_main_full || pop) begin
+      egr_tvalid <= out_spare_full ? spare_valid : (push_beat ? new_valid : 2'b00);
+      spare_valid <= 2'b00;
+    end else if (push_beat) begin
+      spare_valid <= new_valid;
+    end
+  end
+
+  // Keep, last and user are cleared with the valid bits, so an empty output beat shows no bytes.
+  always_ff @(posedge clk) begin
+    if (rst || stop) begin
+      egr_tkeep <= '0;
+      egr_tlast <= '0;
+      egr_tuser <= '0;
+      main_start <= 1'b0;
+    end else if (!out_main_full || pop) begin
+      if (out_spare_full) begin
+        egr_tdata <= spare_data;
+        egr_tkeep <= spare_keep;
+        egr_tlast <= spare_last;
+        egr_tuser <= spare_user;
+        main_start <= spare_start;
+      end else if (push_beat) begin
+        egr_tdata <= new_data;
+        egr_tkeep <= new_keep;
+        egr_tlast <= new_last;
+        egr_tuser <= new_user;
+        main_start <= new_start;
+      end else begin
+        egr_tkeep <= '0;
+        egr_tlast <= '0;
+        egr_tuser <= '0;
+        main_start <= 1'b0;
+      end
+    end
+    if (push_beat) begin
+      spare_start <= new_start;
+      spare_data <= new_data;
+      spare_keep <= new_keep;
+      spare_last <= new_last;
+      spare_user <= new_user;
+    end
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+// Ingress register and skid with packet start detection, one beat deep in front of the dispatcher.
+module hse_ingress
+  import hse_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         stop,           // reset starts next cycle
+
+  // INGRESS PINS
+  input  logic [511:0] ing_tdata,
+  input  logic [63:0]  ing_tkeep,
+  input  logic [1:0]   ing_tlast,
+  input  logic [127:0] ing_tuser,
+  input  logic [1:0]   ing_tvalid,
+  output logic         ing_tready,
+
+  // HEAD BEAT
+  output logic [511:0] head_data,
+  output logic [1:0]   head_valid,     // segments still to be taken
+  output logic [1:0]   head_sop,
+  output logic [1:0]   head_eop,
+  output logic [31:0]  head_end_keep,  // tkeep of the segment that ends a packet
+  output logic [63:0]  head_user,      // metadata of the packet that starts in the beat
+  output logic         head_icmp,      // that packet is translated ICMP or ICMPv6
+  input  logic [1:0]   head_take,
+
+  output logic         packet_in
+);
+
+  // INPUT DECODE
+  logic       transfer;
+  logic       in_packet;
+  logic [1:0] new_valid;
+  logic [1:0] new_sop;
+  logic [1:0] new_eop;
+
+  assign transfer = ing_tready && (ing_tvalid != 2'b00);
+  assign new_valid = transfer ? ing_tvalid : 2'b00;
+  assign new_sop[0] = new_valid[0] && !in_packet;
+  assign new_sop[1] = new_valid[1] && ing_tlast[0];
+  assign new_eop = new_valid & ing_tlast;
+  assign packet_in = |new_sop;
+
+  // ICMP CLASS
+  // The protocol byte lies at most at byte 31 (IPv4 behind two tags), so the first segment decides.
+  logic [255:0] start_segment;
+  logic [63:0]  start_user;
+  logic [15:0]  type_0;
+  logic [15:0]  type_1;
+  logic [15:0]  type_2;
+  logic         tag_0;
+  logic         tag_1;
+  logic [15:0]  ether_type;
+  logic [7:0]   ipv4_protocol;
+  logic [7:0]   ipv6_next;
+  logic         new_icmp;
+
+  assign start_segment = new_sop[0] ? ing_tdata[255:0] : ing_tdata[511:256];
+  assign start_user = new_sop[0] ? ing_tuser[63:0] : ing_tuser[127:64];
+  assign type_0 = {start_segment[12*8 +: 8], start_segment[13*8 +: 8]};
+  assign type_1 = {start_segment[16*8 +: 8], start_segment[17*8 +: 8]};
+  assign type_2 = {start_segment[20*8 +: 8], start_segment[21*8 +: 8]};
+  assign tag_0 = type_0 == 16'h8100 || type_0 == 16'h88A8;
+  assign tag_1 = type_1 == 16'h8100 || type_1 == 16'h88A8;
+
+  always_comb begin
+    if (!tag_0) begin
+      ether_type = type_0;
+      ipv4_protocol = start_segment[23*8 +: 8];
+      ipv6_next = start_segment[20*8 +: 8];
+    end else if (!tag_1) begin
+      ether_type = type_1;
+      ipv4_protocol = start_segment[27*8 +: 8];
+      ipv6_next = start_segment[24*8 +: 8];
+    end else begin
+      ether_type = type_2;
+      ipv4_protocol = start_segment[31*8 +: 8];
+      ipv6_next = start_segment[28*8 +: 8];
+    end
+  end
+
+  assign new_icmp = start_user[U_TRANSLATE]
+                 && ((ether_type == 16'h0800 && ipv4_protocol == 8'd1)
+                  || (ether_type == 16'h86DD && ipv6_next == 8'd58));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+    end else if (transfer) begin
+      in_packet <= ing_tvalid[1] ? !ing_tlast[1] : !ing_tlast[0];
+    end
+  end
+
+  // SKID ENTRY
+  logic [511:0] spare_data;
+  logic [1:0]   spare_valid;
+  logic [1:0]   spare_sop;
+  logic [1:0]   spare_eop;
+  logic [31:0]  spare_end_keep;
+  logic [63:0]  spare_user;
+  logic         spare_icmp;
+  logic [1:0]   head_left;
+  logic         head_empties;
+  logic         spare_full_next;
+
+  assign head_left = head_valid & ~head_take;
+  assign head_empties = (head_left == 2'b00);
+
+  // HEAD AND SPARE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 2'b00;
+      spare_valid <= 2'b00;
+    end else if (head_empties) begin
+      head_valid <= (spare_valid != 2'b00) ? spare_valid : new_valid;
+      spare_valid <= (spare_valid != 2'b00) ? new_valid : 2'b00;
+    end else begin
+      head_valid <= head_left;
+      if (transfer) begin
+        spare_valid <= new_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_empties && spare_valid != 2'b00) begin
+      head_data <= spare_data;
+      head_sop <= spare_sop;
+      head_eop <= spare_eop;
+      head_end_keep <= spare_end_keep;
+      head_user <= spare_user;
+      head_icmp <= spare_icmp;
+    end else if (head_empties) begin
+      head_data <= ing_tdata;
+      head_sop <= new_sop;
+      head_eop <= new_eop;
+      head_end_keep <= ing_tlast[0] ? ing_tkeep[31:0] : ing_tkeep[63:32];
+      head_user <= start_user;
+      head_icmp <= new_icmp;
+    end
+
+    if (transfer) begin
+      spare_data <= ing_tdata;
+      spare_sop <= new_sop;
+      spare_eop <= new_eop;
+      spare_end_keep <= ing_tlast[0] ? ing_tkeep[31:0] : ing_tkeep[63:32];
+      spare_user <= start_user;
+      spare_icmp <= new_icmp;
+    end
+  end
+
+  // READY
+  // Ready is registered, so it falls one beat late. The spare takes that beat.
+  assign spare_full_next = !head_empties && (spare_valid != 2'b00 || transfer);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ing_tready <= 1'b0;
+    end else begin
+      ing_tready <= !spare_full_next && !stop;
+    end
+  end
+
+endmodule

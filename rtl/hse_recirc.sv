@@ -1,0 +1,235 @@
+// Recirculation bus from the lanes, its cut-through FIFO and the path to the lane chosen for the second pass.
+module hse_recirc
+  import hse_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // LANE RECIRCULATION OUTPUTS
+  input  logic [LANES*256-1:0] rc_data,
+  input  logic [LANES-1:0]     rc_valid,
+  input  logic [LANES-1:0]     rc_sop,
+  input  logic [LANES-1:0]     rc_eop,
+  input  logic [LANES*6-1:0]   rc_bytes,
+  input  logic [LANES*64-1:0]  rc_user,
+  input  logic [LANES-1:0]     rc_req,
+  output logic [LANES-1:0]     rc_grant,
+
+  // DISPATCHER
+  output logic                 head_valid,
+  input  logic                 go,
+  input  logic [2:0]           go_lane,
+  output logic                 stream_end,
+  output logic                 first_valid,   // a first pass starts on the bus
+  output logic [2:0]           first_lane,
+
+  // RECIRCULATED PATH
+  output logic [255:0]         in_rc_data,
+  output logic [LANES-1:0]     in_rc_sel,
+  output logic                 in_rc_sop,
+  output logic                 in_rc_eop,
+  output logic [5:0]           in_rc_bytes,
+  output logic [63:0]          in_rc_user
+);
+
+  localparam int WEST = LANES / 2;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         sop;
+    logic         eop;
+    logic [5:0]   bytes;
+    logic [63:0]  user;
+  } segment_t;
+
+  // SELECT CHAINS
+  // Only the granted lane drives rc_valid. Each side registers the two lanes away from the centre once at
+  // the lane pair, and the near lanes join at the centre, where the bus writes the FIFO.
+  segment_t lane_segment [LANES];
+  segment_t far_segment [2];
+  logic     far_valid [2];
+  logic [2:0] far_lane [2];
+  segment_t side_segment [2];
+  logic     side_valid [2];
+  logic [2:0] side_lane [2];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign lane_segment[l] = '{data: rc_data[256*l +: 256], sop: rc_sop[l], eop: rc_eop[l],
+                               bytes: rc_bytes[6*l +: 6], user: rc_user[64*l +: 64]};
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    localparam int FAR_0 = (s == 0) ? 0 : LANES - 1;
+    localparam int FAR_1 = (s == 0) ? 1 : LANES - 2;
+    localparam int NEAR_0 = (s == 0) ? 2 : WEST;
+    localparam int NEAR_1 = (s == 0) ? WEST - 1 : LANES - 3;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        far_valid[s] <= 1'b0;
+      end else begin
+        far_valid[s] <= rc_valid[FAR_0] || rc_valid[FAR_1];
+      end
+      far_segment[s] <= rc_valid[FAR_1] ? lane_segment[FAR_1] : lane_segment[FAR_0];
+      far_lane[s] <= rc_valid[FAR_1] ? 3'(FAR_1) : 3'(FAR_0);
+    end
+
+    always_comb begin
+      side_valid[s] = far_valid[s] || rc_valid[NEAR_0] || rc_valid[NEAR_1];
+      if (far_valid[s]) begin
+        side_segment[s] = far_segment[s];
+        side_lane[s] = far_lane[s];
+      end else if (rc_valid[NEAR_1]) begin
+        side_segment[s] = lane_segment[NEAR_1];
+        side_lane[s] = 3'(NEAR_1);
+      end else begin
+        side_segment[s] = lane_segment[NEAR_0];
+        side_lane[s] = 3'(NEAR_0);
+      end
+    end
+  end
+
+  logic     bus_valid;
+  segment_t bus_segment;
+
+  assign bus_valid = side_valid[0] || side_valid[1];
+  assign bus_segment = side_valid[0] ? side_segment[0] : side_segment[1];
+  assign first_valid = bus_valid && bus_segment.sop;
+  assign first_lane = side_valid[0] ? side_lane[0] : side_lane[1];
+
+  // FIFO
+  segment_t                fifo [DEPTH];
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   count_next;
+  logic                    streaming;
+  logic                    read;
+
+  assign read = (streaming || go) && count != '0;
+  assign count_next = count + COUNT_BITS'(bus_valid) - COUNT_BITS'(read);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (bus_valid) begin
+        write_ptr <= write_ptr + POINTER_BITS'(1);
+      end
+      if (read) begin
+        read_ptr <= read_ptr + POINTER_BITS'(1);
+      end
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_valid) begin
+      fifo[write_ptr] <= bus_segment;
+    end
+  end
+
+  // HEAD FOR THE DISPATCHER
+  assign head_valid = !streaming && !go && count != '0;
+
+  // STREAM TO THE CHOSEN LANE
+  logic [2:0] stream_lane;
+
+  assign stream_end = read && fifo[read_ptr].eop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      streaming <= 1'b0;
+      stream_lane <= '0;
+      in_rc_sel <= '0;
+      in_rc_sop <= 1'b0;
+      in_rc_eop <= 1'b0;
+    end else begin
+      if (go) begin
+        stream_lane <= go_lane;
+      end
+      if (stream_end) begin
+        streaming <= 1'b0;
+      end else if (go) begin
+        streaming <= 1'b1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        in_rc_sel[l] <= read && (go ? go_lane : stream_lane) == 3'(l);
+      end
+      in_rc_sop <= read && fifo[read_ptr].sop;
+      in_rc_eop <= stream_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_rc_data <= fifo[read_ptr].data;
+    in_rc_bytes <= fifo[read_ptr].bytes;
+    in_rc_user <= fifo[read_ptr].user;
+  end
+
+  // GRANT
+  // A grant in cycle t brings at most one segment to the lane output in t+2 (the lane registers the grant),
+  // which reaches the FIFO in t+3 from a near lane or t+4 from a far one. The credit counts the FIFO after
+  // this cycle and every grant of the last four cycles, so no segment can find the FIFO full.
+  logic       owned;
+  logic       granting;
+  logic [2:0] granted;                 // grants of the three cycles before
+  logic       credit;
+  logic [2:0] owner;
+  logic [2:0] next_owner;
+  logic       requester;
+
+  assign granting = |rc_grant;
+  assign credit = (count_next + COUNT_BITS'(granting) + COUNT_BITS'(granted[0]) + COUNT_BITS'(granted[1])
+                   + COUNT_BITS'(granted[2]) + COUNT_BITS'(1)) <= COUNT_BITS'(DEPTH);
+
+  always_comb begin
+    int index;
+    next_owner = owner;
+    requester = 1'b0;
+    for (int i = 1; i <= LANES; i++) begin
+      index = int'(owner) + i;
+      if (index >= LANES) begin
+        index = index - LANES;
+      end
+      if (!requester && rc_req[index]) begin
+        next_owner = 3'(index);
+        requester = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owned <= 1'b0;
+      owner <= 3'(LANES - 1);
+      rc_grant <= '0;
+      granted <= '0;
+    end else begin
+      granted <= {granted[1:0], granting};
+      if (owned && bus_valid && bus_segment.eop) begin
+        owned <= 1'b0;
+        rc_grant <= '0;
+      end else if (owned) begin
+        for (int l = 0; l < LANES; l++) begin
+          rc_grant[l] <= credit && owner == 3'(l);
+        end
+      end else if (!granting && requester) begin
+        owned <= 1'b1;
+        owner <= next_owner;
+        for (int l = 0; l < LANES; l++) begin
+          rc_grant[l] <= credit && next_owner == 3'(l);
+        end
+      end else begin
+        rc_grant <= '0;
+      end
+    end
+  end
+
+endmodule
