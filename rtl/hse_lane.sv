@@ -474,8 +474,6 @@ module hse_lane
     .bist_fail_addr         (bist_fail_addr)
   );
   // REGISTER RING
-  localparam logic [95:0] PREFIX_RESET = 96'h0000_0000_0000_0000_ff9b_0064;  // 64:ff9b::/96
-
   assign stat = {10'd0,
                  bist_fail_addr[23:18],
                  10'd0,

@@ -25,6 +25,9 @@ package hse_pkg;
   parameter logic [1:0] MODE_SCAN = 2'd1;
   parameter logic [1:0] MODE_BIST = 2'd2;
 
+  // PREFIX TABLE ENTRY AFTER RESET (64:ff9b::/96, first wire byte in bits 15:8 of each word)
+  parameter logic [95:0] PREFIX_RESET = 96'h0000_0000_0000_0000_ff9b_0064;
+
   // BIST STATUS OF ONE LANE: done, fail per macro, first failing address per macro
   parameter int BIST_LANE_BITS = 1 + 4 + 4 * 6;
 
