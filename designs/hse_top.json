@@ -86,7 +86,8 @@
   "spec": "doc/interface.rst",
   "model": "model/nat64.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "hse_lane"
   ],
   "platform": "asap7",
   "flow": {
