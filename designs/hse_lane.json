@@ -72,6 +72,7 @@
       "+test=shrink",
       "+test=latency",
       "+test=errors",
+      "+test=recirc",
       "+test=small",
       "+test=resets",
       "+test=tap",

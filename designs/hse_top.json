@@ -76,6 +76,7 @@
       "+test=shrink",
       "+test=latency",
       "+test=errors",
+      "+test=recirc",
       "+test=small",
       "+test=resets",
       "+test=tap",

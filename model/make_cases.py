@@ -219,6 +219,45 @@ class Builder:
         return self.ethernet(tags, ETHERTYPE_IPV6) + packet
 
 
+def reseal(frame):
+    """Recomputes the L4 checksum of an IP frame whose payload was edited."""
+    data = bytearray(frame)
+    l3, ethertype = nat64.find_l3(data)
+    if ethertype == ETHERTYPE_IPV4:
+        l4 = l3 + 4 * (data[l3] & 15)
+        end = l3 + get16(data, l3 + 2)
+        protocol = data[l3 + 9]
+        source, destination = bytes(data[l3 + 12:l3 + 16]), bytes(data[l3 + 16:l3 + 20])
+    else:
+        l4 = l3 + 40
+        end = l4 + get16(data, l3 + 4)
+        protocol = data[l3 + 6]
+        source, destination = bytes(data[l3 + 8:l3 + 24]), bytes(data[l3 + 24:l3 + 40])
+    data[l4:end] = seal(protocol, data[l4:end], source, destination)
+    return bytes(data)
+
+
+def zero_result(frame, user, prefixes=DEFAULT_PREFIXES):
+    """Edits one payload word so that the translated L4 checksum comes out as 0x0000 (0xFFFF for UDP)."""
+    data = bytearray(frame)
+    l3, ethertype = nat64.find_l3(data)
+    header = 4 * (data[l3] & 15) if ethertype == ETHERTYPE_IPV4 else 40
+    protocol = data[l3 + 9] if ethertype == ETHERTYPE_IPV4 else data[l3 + 6]
+    at = l3 + header + nat64.L4_HEADER_BYTES[protocol] + 2
+    for _ in range(4):
+        result = nat64.translate(bytes(data), user, prefixes)
+        out_l3, _ = nat64.find_l3(result.frame)
+        out_header = 40 if ethertype == ETHERTYPE_IPV4 else 20
+        protocol_out = nat64.PROTO_ICMP if protocol == PROTO_ICMPV6 else protocol
+        value = get16(result.frame, out_l3 + out_header + CHECKSUM_OFFSET[protocol_out])
+        if value in (0, 0xFFFF) and (value == 0) == (protocol != PROTO_UDP):
+            return bytes(data)
+        total = get16(data, at) + value
+        put16(data, at, (total & 0xFFFF) + (total >> 16))
+        data = bytearray(reseal(data))
+    raise ValueError("no zero checksum reached")
+
+
 # CASE SETS
 
 def workload_set(to_ipv4, seed):
@@ -480,6 +519,45 @@ def errors_set(seed):
     for next_header, present, port_en, expect in ((PROTO_UDP, 40, 0, "two_pass"), (PROTO_UDP, 43, 1, "inner_unsupported"),
                                                   (PROTO_TCP, 44, 1, "two_pass"), (PROTO_ICMPV6, 41, 1, "two_pass")):
         shrink(build.ipv6_error(3, 0, bytes(4), next_header, present=present), expect, port_en=port_en)
+
+    # port and identifier in the second beat, behind tags and long options
+    for counter in range(32):
+        tags = counter % 3
+        options = build.rng.between(7 - tags, 10) * 4
+        protocol = (PROTO_TCP, PROTO_UDP, PROTO_ICMP)[counter // 3 % 3]
+        size = build.rng.between(449, 1526) if counter % 4 == 0 else build.rng.between(140, 448)
+        grow(build.ipv4_frame(size, protocol, tags, options), "out", port_en=1)
+
+    # translated checksum of zero in the second beat, each after a udp pass
+    for counter in range(24):
+        tags = counter % 3
+        size = build.rng.between(449, 1400) if counter % 3 == 0 else build.rng.between(100, 448)
+        grow(build.ipv4_frame(build.rng.between(80, 300), PROTO_UDP, tags), "out")
+        if counter % 2 == 0:
+            options = build.rng.between(4 - tags, 10) * 4
+            frame = build.ipv4_frame(size, build.rng.choice([PROTO_TCP, PROTO_ICMP]), tags, options)
+            user = build.user(0)
+        else:
+            frame = build.ipv6_frame(size, build.rng.choice([PROTO_TCP, PROTO_ICMPV6]), tags)
+            user = build.user(1)
+        cases.append(Case(zero_result(frame, user), user, "out"))
+    for counter in range(6):
+        tags = 2 - counter % 3
+        if counter < 3:
+            user = build.user(0)
+            frame = build.ipv4_frame(build.rng.between(100, 900), PROTO_UDP, tags, build.rng.between(7, 10) * 4)
+        else:
+            user = build.user(1)
+            frame = build.ipv6_frame(build.rng.between(100, 900), PROTO_UDP, tags)
+        cases.append(Case(zero_result(frame, user), user, "out"))
+
+    # large errors of eight beats and more, both directions
+    for present, tags in ((421, 0), (700, 2), (1000, 1), (1212, 0), (1208, 1)):
+        grow(build.ipv4_error(3, build.rng.choice([0, 1, 3]), bytes(4), build.rng.choice([PROTO_UDP, PROTO_TCP, PROTO_ICMP]),
+                              present=min(present, 1212 - 4 * tags), tags=tags), "two_pass", port_en=build.rng.bits(1))
+    for present, tags in ((401, 0), (640, 2), (1100, 1), (1232, 0), (1224, 2)):
+        shrink(build.ipv6_error(1, build.rng.choice([0, 3, 4]), bytes(4), build.rng.choice([PROTO_UDP, PROTO_TCP, PROTO_ICMPV6]),
+                                present=min(present, 1232 - 4 * tags), tags=tags), "two_pass", port_en=build.rng.bits(1))
     return cases
 
 
@@ -499,6 +577,31 @@ def pfx_set(seed):
     return cases
 
 
+def random_prefixes(seed):
+    rng = Random(seed)
+    return tuple(rng.data(12) for _ in range(4))
+
+
+RANDOM_TABLES = tuple(random_prefixes(seed) for seed in (7, 8, 9))
+
+
+def random_pfx_set(seed):
+    build = Builder(seed)
+    cases = []
+    for counter in range(48):
+        src_sel, dst_sel = (counter % 4, counter // 4 % 4) if counter < 16 else (build.rng.bits(2), build.rng.bits(2))
+        frame = build.ipv4_frame(build.rng.between(60, 600), build.rng.choice([PROTO_UDP, PROTO_TCP, PROTO_ICMP]),
+                                 build.rng.below(3))
+        cases.append(Case(frame, build.user(0, src_sel=src_sel, dst_sel=dst_sel), "out"))
+    for _ in range(6):
+        frame = build.ipv4_error(3, 3, bytes(4), build.rng.choice([PROTO_UDP, PROTO_TCP, PROTO_ICMP]),
+                                 present=build.rng.between(48, 400))
+        cases.append(Case(frame, build.user(0), "two_pass"))
+    for _ in range(6):
+        cases.append(Case(build.ipv6_frame(build.rng.between(62, 600), PROTO_UDP), build.user(1), "out"))
+    return cases
+
+
 SETS = [
     ("workload", lambda: workload_set(0, 1), DEFAULT_PREFIXES),
     ("shrink", lambda: workload_set(1, 2), DEFAULT_PREFIXES),
@@ -506,6 +609,9 @@ SETS = [
     ("errors", lambda: errors_set(4), DEFAULT_PREFIXES),
     ("small", lambda: small_set(5), DEFAULT_PREFIXES),
     ("mix_pfx", lambda: pfx_set(6), PFX_PREFIXES),
+    ("pfx_random_0", lambda: random_pfx_set(10), RANDOM_TABLES[0]),
+    ("pfx_random_1", lambda: random_pfx_set(11), RANDOM_TABLES[1]),
+    ("pfx_random_2", lambda: random_pfx_set(12), RANDOM_TABLES[2]),
 ]
 
 
@@ -690,6 +796,8 @@ def render(cases, prefixes):
 
 def all_files():
     files = {"prefixes.memh": hex_lines(b"".join(PFX_PREFIXES))}
+    for number, table in enumerate(RANDOM_TABLES):
+        files["pfx_random_%d_prefixes.memh" % number] = hex_lines(b"".join(table))
     for name, make, prefixes in SETS:
         text_in, text_out, text_counts = render(make(), prefixes)
         files[name + "_in.memh"] = text_in

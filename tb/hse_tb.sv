@@ -164,6 +164,7 @@ module hse_tb;
       "shrink":   test_rate(1'b1);
       "latency":  test_latency();
       "errors":   test_errors();
+      "recirc":   test_recirc();
       "small":    test_small();
       "resets":   test_resets();
       "tap":      test_tap();

@@ -141,6 +141,45 @@ task automatic test_errors();
   check_counters();
 endtask
 
+// RECIRCULATION IN PART OF THE LANES
+// Second passes go only to enabled lanes. Each mask is written after a drain.
+task automatic test_recirc();
+  int packets[$];
+  logic [7:0] masks[$] = '{8'h81, 8'h0E, 8'hE0, 8'h24, 8'hC0, 8'h03, 8'h5A};
+  int mix[$];
+  counters_t earlier;
+  counters_t later;
+  load_case_list(case_names("errors"), packets);
+  foreach (packets[i]) begin
+    if (i % 3 == 0 && is_two_pass(packets[i]) && !is_dropped(packets[i]) && mix.size() < 64) begin
+      mix.push_back(packets[i]);
+      if (mix.size() % 4 == 0) mix.push_back(make_passthrough($urandom_range(200, 60)));
+    end
+  end
+
+  // Every lane first, then each mask
+  send_all(packets);
+  wait_drain(4000);
+  check_counters();
+  foreach (masks[m]) begin
+    ring_write(TOP_HOP, REG_LANE_ENABLE, {8'h00, masks[m]});
+    read_counters(earlier);
+    send_all(mix);
+    wait_drain(4000);
+    read_counters(later);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (masks[m][lane]) continue;
+      for (int counter = 0; counter < 5; counter++) begin
+        if (later.lane[lane][counter] != earlier.lane[lane][counter])
+          bench_error($sformatf("lane %0d counter %0d moved by %0d with LANE_ENABLE %h", lane, counter,
+                                later.lane[lane][counter] - earlier.lane[lane][counter], masks[m]));
+      end
+    end
+  end
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'h00FF);
+  check_counters();
+endtask
+
 // SMALL FRAMES UNDER BACKPRESSURE
 task automatic test_small();
   int packets[$];
@@ -569,6 +608,8 @@ task automatic test_mode();
 endtask
 
 // REGISTER RING
+localparam int RANDOM_TABLES = 3;
+
 task automatic test_ring();
   ring_frame_t sent[$];
   ring_frame_t returned[$];
@@ -641,6 +682,28 @@ task automatic test_ring();
     write_prefixes(defaults);
     for (int hop = 1; hop <= LANES; hop++) check_prefixes(hop, defaults);
   end
+
+  // Random prefix tables, each sent twice so that every lane sums every entry
+  for (int number = 0; number < RANDOM_TABLES; number++) begin
+    string name;
+    name = $sformatf("pfx_random_%0d", number);
+    if (!file_exists({"tests/cases/", name, "_prefixes.memh"})) begin
+      bench_error($sformatf("tests/cases/%s_prefixes.memh not found", name));
+      continue;
+    end
+    for (int i = 0; i < FILE_BYTES; i++) file_bytes[i] = 8'h00;
+    $readmemh({"tests/cases/", name, "_prefixes.memh"}, file_bytes);
+    for (int i = 0; i < 48; i++) prefix_bytes[i] = file_bytes[i];
+    write_prefixes(prefix_bytes);
+    check_prefixes(1 + number % LANES, prefix_bytes);
+    packets = {};
+    load_case_list(name, packets);
+    send_all(packets);
+    send_all(packets);
+    wait_drain();
+  end
+  write_prefixes(defaults);
+  for (int hop = 1; hop <= LANES; hop++) check_prefixes(hop, defaults);
 
   // Default prefixes in use again
   packets = {};

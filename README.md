@@ -68,6 +68,13 @@ Open (figures in `signoff/pending` and `runs/`):
 * An IPv4-to-IPv6 ICMP error whose embedded IPv4 header with options ends past byte 96 is dropped.
   RFC 7915 would translate it.
 * The lanes are named `u_lane[0].u_lane` .. by the generate loop, not `u_lane_0` ..
+* A bench probe once saw an ICMPv6 error of 1,166 bytes leave after its first pass only (1,146 bytes,
+  without the second-pass bit), and the engine stop with two ICMP errors outstanding. The sequence
+  was the errors cases three times with every lane enabled, a drain, `LANE_ENABLE` written to 0x81,
+  then more traffic. It did not recur when the same phase was run after one pass of the errors
+  cases, and its cause has not been found.
+* The lane's own bench run (`signoff run signoff/hse_lane.toml --only bench`, the top bench with
+  the lane as its instance) is not in CI yet; CI runs the lane's design check only.
 * Top floorplan and placement, clock trees, routing, GDS, hand-off views, scan stitching and
   lockups, the chain and BIST simulations on the final netlist, the four-state reset simulation,
   flat timing, IR drop in functional and shift modes, coverage, and a whole `signoff` run at
