@@ -93,7 +93,7 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the model and the committed case files, runs `signoff` on the design and the testbench
 with mutants, takes the lane through synthesis and placement and the top through synthesis, runs
 `signoff --early` on both, and holds the placed lane to the floorplan and scan targets
-(`scripts/check_floorplan.py`). On eight cores it takes about an hour, mostly the lane's
+(`scripts/check_floorplan.py`). A clean clone with an empty HOME took 52 minutes, mostly the lane's
 synthesis and placement.
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk lane-place`,
