@@ -40,7 +40,7 @@ def main():
     parser.add_argument("--level", choices=["lane", "top"], required=True)
     parser.add_argument("--netlist", required=True, help="netlist of the level (the top's with the lane boxed)")
     parser.add_argument("--lane-netlist", help="lane netlist, for the top")
-    parser.add_argument("--sram-model", default=str(simlib.HARNESS / "fakeram7_64x256_stuck.sv"),
+    parser.add_argument("--sram-model", default=str(simlib.ROOT / "tb" / "models" / "fakeram7_64x256.sv"),
                         help="model of fakeram7_64x256 that takes the fault plusargs")
     parser.add_argument("--fault-lane", type=int, default=None)
     parser.add_argument("--fault-macro", type=int, default=2)

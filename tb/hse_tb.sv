@@ -170,6 +170,7 @@ module hse_tb;
       "resets":   test_resets();
       "tap":      test_tap();
       "mode":     test_mode();
+      "bist_fault": test_bist_fault();
       "ring":     test_ring();
       "lanes":    test_lanes();
       default:    bench_error($sformatf("unknown test %s", test_name));

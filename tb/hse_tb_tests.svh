@@ -556,6 +556,84 @@ task automatic run_bist();
   tap_write_bist_start(1'b0);
 endtask
 
+// BIST WITH A STUCK CELL
+// The run names a macro and a cell for the macro model (+sram_fault=u_lane[L],u_sram_s1_even
+// +sram_fault_address=A +sram_fault_bit=B), which then reads that bit as 0. March C- must report
+// that macro of lane L at address A, through the TAP and the ring, and nothing else.
+function automatic int find_part(input string text, input string part);
+  for (int i = 0; i + part.len() <= text.len(); i++) begin
+    if (text.substr(i, i + part.len() - 1) == part) return i;
+  end
+  return -1;
+endfunction
+
+task automatic test_bist_fault();
+  string macro_names [4] = '{"u_sram_s0_even", "u_sram_s0_odd", "u_sram_s1_even", "u_sram_s1_odd"};
+  string parts;
+  int fault_lane;
+  int fault_macro;
+  int fault_address;
+  int start;
+  int stop;
+  logic [STATUS_BITS-1:0] status;
+  int polls;
+  bit done;
+
+  fault_lane = -1;
+  fault_macro = -1;
+  fault_address = 0;
+  if (!$value$plusargs("sram_fault=%s", parts)) bench_error("test bist_fault needs +sram_fault");
+  void'($value$plusargs("sram_fault_address=%d", fault_address));
+  start = find_part(parts, "u_lane[");
+  if (start >= 0) begin
+    stop = start + 7;
+    while (stop < parts.len() && parts[stop] != "]") stop++;
+    fault_lane = parts.substr(start + 7, stop - 1).atoi();
+  end
+  foreach (macro_names[m]) begin
+    if (find_part(parts, macro_names[m]) >= 0) fault_macro = m;
+  end
+  if (fault_lane < 0 || fault_lane >= LANES || fault_macro < 0) bench_error($sformatf("no lane and macro in +sram_fault=%s", parts));
+
+  tap_write_mode(MODE_BIST);
+  wait_cycles(MODE_SETTLE);
+  tap_check_mode(MODE_BIST);
+  tap_write_bist_start(1'b0);
+  tap_write_bist_start(1'b1);
+  polls = 0;
+  do begin
+    wait_cycles(200);
+    tap_read_bist_status(status);
+    done = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) done &= status[BIST_LANE_BITS * lane];
+    polls++;
+  end while (!done && polls < 40);
+
+  for (int lane = 0; lane < LANES; lane++) begin
+    logic [BIST_LANE_BITS-1:0] field;
+    logic [BIST_LANE_BITS-1:0] expected;
+    field = status[BIST_LANE_BITS * lane +: BIST_LANE_BITS];
+    expected = '0;
+    expected[0] = 1'b1;
+    if (lane == fault_lane) begin
+      expected[1 + fault_macro] = 1'b1;
+      expected[6 * fault_macro + 5 +: 6] = 6'(fault_address);
+    end
+    if (field !== expected) bench_error($sformatf("lane %0d BIST status %b, expected %b", lane, field, expected));
+  end
+
+  // The same result through the ring
+  ring_write(HOP_BROADCAST, REG_SNAPSHOT, 16'h0000);
+  for (int lane = 0; lane < LANES; lane++) begin
+    ring_expect(lane + 1, REG_BIST_STATUS, lane == fault_lane ? 16'h8000 | (16'd1 << fault_macro) : 16'h8000, 16'h800F);
+    for (int macro = 0; macro < 4; macro++) begin
+      ring_expect(lane + 1, REG_BIST_FAIL_ADDR + 8'(macro),
+                  (lane == fault_lane && macro == fault_macro) ? 16'(fault_address) : 16'h0000, 16'h003F);
+    end
+  end
+  ring_expect(TOP_HOP, REG_BIST_STATUS, 16'h8000 | (16'd1 << fault_lane), 16'h80FF);
+endtask
+
 task automatic check_bist_ring(input bit done);
   ring_write(HOP_BROADCAST, REG_SNAPSHOT, 16'h0000);
   for (int lane = 1; lane <= LANES; lane++) ring_expect(lane, REG_BIST_STATUS, {done, 15'd0}, 16'h800F);
