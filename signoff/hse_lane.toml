@@ -97,11 +97,8 @@ scheme = "qualified"
 from = ["u_ring_node.stat_hold"]
 reason = "stat_hold is written only in the cycle that raises ack, and the ring side copies it once the synchronized ack is high"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.stat_copy"]
-to = ["scan_out"]
-reason = "One chain ends on the ring node's ring_clk flops, so its scan_out follows a ring_clk register. The port is read only in shift, where the tester runs clk and ring_clk in phase and the shift SDC times them as one domain."
+# One chain ends on the ring node's ring_clk flops, but every chain end passes an AND with scan_en,
+# so scan_out is constant outside shift and no crossing reaches it.
 
 # POWER
 # The lane's activity comes from its first copy in the top's workload run, lengthened to 12 rounds
