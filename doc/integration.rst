@@ -51,7 +51,7 @@ the top's first floorplan.
      - west
      - ``ring_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_*``
      - M4, M6
-     - ring 4 to 24 um above mid-height, TAP at it, scan 4 to 24 um below
+     - ring 4 to 24 um above the die's south edge, TAP 26 to 30 um, scan 32 to 52 um
    * - top
      - top face
      - ``VDD``, ``VSS``

@@ -442,10 +442,14 @@ SDC applies the library's 320 ps to the whole design, and the resizer buffers th
 nets into the lanes.
 
 ``clk`` enters at the north centre and is balanced to each lane's clock pin along
-the north band. Inside the lane the macros' clock pins are taken early from the
+the north band. No clock wire may run across a lane, since the lanes leave no
+horizontal track, so every clock pin in the lane row (a lane's clock pins and the
+registers fenced in its channel) hangs on a feed cell in a band over its channel,
+and only the feed's wire runs down the channel. Inside the lane the macros' clock pins are taken early from the
 tree, which spends part of the read path's slack (read data at about 240 ps with
 the 10% derate) on the macros' 50 ps input hold, so that no delay cells are needed
-on their 1,056 inputs. ``ring_clk`` follows the ring from the west. ``tck`` stays
+on their 1,056 inputs. ``ring_clk`` follows the ring from the west, along the south band to a feed cell
+over each channel. ``tck`` stays
 in the west block. All SRAM figures rest on the typical-only macro model and are
 estimates.
 
@@ -551,8 +555,8 @@ the west at mid-height, where the lane's trees start.
 Top
 ~~~
 
-The top is a strip of 1,428.84 x 408.24 um (3.5:1). Six lanes of 122.58 x 303.48 um
-stand in one row between a south band of 69.12 um and a north band of 35.64 um,
+The top is a strip of 1,489.32 x 425.52 um (3.5:1). Six lanes of 122.58 x 303.48 um
+stand in one row between a south band of 69.12 um and a north band of 52.92 um,
 measured from the die edge to the lane outline, core margin and lane halo
 included. The lane height fixes the middle of the strip, the bands add to it,
 and the width follows from the aspect ratio.
@@ -620,9 +624,17 @@ worst next to lane 0, because the BIST results and scan chains of every other la
 pass it on their way to the west block. The cut between lanes 1 and 2 carries
 1,070 wires and the one between lanes 3 and 4 1,006.
 
-The north band needs 946 / 27 = 35.0 um and the south band 1,093 / 27 = 40.5 um.
-The lane origin must be a multiple of 8.64 um in y, where the rows of both levels
-and the tracks of M4 and M6 repeat.
+The north band needs 946 / 27 = 35.0 um and the south band 1,093 / 27 = 40.5 um
+for these wires alone. The lane origin must be a multiple of 8.64 um in y, where the
+rows of both levels and the tracks of M4 and M6 repeat.
+
+The count leaves out the wiring of the units that sit in the north band (ingress,
+dispatcher, broadcast registers and the recirculation FIFO), which runs along the
+band on the same layers. On a north band of 35.64 um (run r15) global routing
+overflowed 2,696 gcells inside the band, and the wires that found no room there
+turned into the lane row, where no horizontal track exists. We add two row
+pitches of 8.64 um, which gives the 52.92 um that the first estimate of the band
+asked for.
 
 The wire count does not bound the south band alone. The egress merge gathers at
 the south centre, about 7,230 um2 of placed cells. In run r05, on a south band of
@@ -635,32 +647,36 @@ lane pitches (about 400 um), the merge needs about 52 um of rows. We take a sout
 band of 69.12 um (64.8 um of rows inside the core margin and the lane halo), the
 smaller of the two bands that the r05 record proposed, which also leaves room for
 the recirculation bus's pair registers and for repair buffers. With
-35.64 um above the lanes the strip is 69.12 + 303.48 + 35.64 = 408.24 um tall (a
-whole number of rows in the core) and 3.5 x 408.24 = 1,428.84 um wide.
+52.92 um above the lanes the strip is 69.12 + 303.48 + 52.92 = 425.52 um tall (a
+whole number of rows in the core) and 3.5 x 425.52 = 1,489.32 um wide.
 
 The lane pitch is 133.92 um, the first multiple of 0.432 um (where the tracks of
 M3 to M6 and the placement sites repeat) that leaves at least 11 um between lanes,
 so every channel is 11.34 um. The six lanes take 6 x 122.58 + 5 x 11.34 =
 792.2 um. The merge sides and the recirculation bus meet between lanes 2 and 3,
-so that channel is put on the strip's centre line (x = 714.42 um), under the
+so that channel is put on the strip's centre line (x = 744.66 um), under the
 ingress pins, the clock and the dispatcher and over the egress pins and the merge
-root. Lane i sits at x = 318.384 + 133.92i um, y = 69.12 um, in R0. The west block
-takes the 314 um from the core edge to lane 0's halo. Its units (TAP, top ring
+root. Lane i sits at x = 348.624 + 133.92i um, y = 69.12 um, in R0. The west block
+takes the 344 um from the core edge to lane 0's halo. Its units (TAP, top ring
 node, BIST controller, reset synchronizers, 630 um2) are fenced in a 36 x 48 um
-box beside lane 0 at mid-height, where the ring enters the row and the resets and
-BIST controls leave for it. Unfenced, the TAP's status register followed the
-lanes' BIST pins into the channels. Each lane's own copies of the resets and BIST
-controls (five registers) are fenced in the channel west of the lane, 7.02 um wide
-and 10 rows above and below its control pins, and lane 0's join the west block,
-which covers its pins. A register between two single-fanout nets costs the same
+box in the south band beside lane 0. Unfenced, the TAP's status register followed
+the lanes' BIST pins into the channels. The lanes' BIST results and resets leave
+them at mid-height, and from the south band a shortest path to every lane runs
+down its channel and along the band. In run r15 the block stood beside lane 0 at
+mid-height, where every shortest path to the other lanes crosses them, and global
+routing kept most of those wires across the lanes. Each lane's own copies of the
+resets and BIST controls (five registers) are fenced in the channel west of the
+lane, 7.02 um wide and 10 rows above and below its control pins, lane 0's in a
+strip of the same width west of it. A register between two single-fanout nets costs the same
 wirelength anywhere along them, so unfenced copies can sit at the source. In run
 r05 synthesis had also merged the copies into one register, which drove 800 um to
 lane 5, and the registers are now kept. The same fences hold each lane's
 ``rc_req`` register, whose pin is 230 um away on the south edge, because the lane
 drives ``rc_req`` 400 ps after its clock. The registers that take the packet
 counters' events from the ingress and egress handshakes are fenced at the centre
-of the north and south edges, since otherwise they follow the counters to the
-ring node in the west block. The aspect ratio leaves about 316 um east of lane 5
+of the north and south edges with the counters, since otherwise they follow the
+ring node's reads to the west block (-815 ps from the event register to the
+counter in run r15). Only the counter's registered value then travels west. The aspect ratio leaves about 316 um east of lane 5
 with no lane, which the placer may use. At seven or
 eight lanes the row grows from the centre channel and still fits (eight lanes
 start 139 um from the die's west edge), but the south band is then short: a side
@@ -669,7 +685,7 @@ two recirculation buses, about 2,030 wires or 75 um.
 
 Ingress (with ``clk`` and ``rst_n``) is centred on the north edge over 124 um,
 egress on the south edge over 120 um, both on M5 and M7. Ring, TAP and scan pins
-are on the west edge at mid-height, on M4 and M6.
+are at the south end of the west edge, level with the west block, on M4 and M6.
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -141,7 +141,7 @@ TOP_SDC = $(TOP_STATE)/hse_top.sdc
 TOP_CONFIG = $(HSE_ROOT)/flow/top/config.mk
 TOP_FLOORPLAN_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,pins.tcl lanes.tcl pdn.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,evict.tcl resize.tcl ports.tcl fanout.tcl)
-TOP_CTS_SCRIPTS = $(HSE_ROOT)/flow/top/clock.tcl
+TOP_CTS_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,clock.tcl evict.tcl)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HSE_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
   NUM_CORES=$(HSE_CORES) DONT_USE_CELLS='$(HSE_DONT_USE)' HSE_FLOW_DIR=$(HSE_ROOT)/flow \

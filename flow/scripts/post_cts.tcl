@@ -10,4 +10,9 @@ repair_timing_helper -setup {*}$setup_limits
 if {![info exists ::env(HSE_HOLD_REPAIR)] || $::env(HSE_HOLD_REPAIR)} {
   repair_timing_helper -hold
 }
+
+# A level may move cells that the repair placed where they do not belong before they are legalized.
+if {[info exists ::env(HSE_POST_REPAIR_TCL)]} {
+  source $::env(HSE_POST_REPAIR_TCL)
+}
 detailed_placement

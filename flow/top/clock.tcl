@@ -1,5 +1,5 @@
 # The flow sources this script inside a proc, and the procs below read these as globals.
-global block micron master segment site_width cell_width taken
+global block micron master segment site_width cell_width taken lanes gap row_south row_north
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -47,6 +47,22 @@ set row_west [[[lindex $lanes 0 1] getBBox] xMin]
 set row_east [[[lindex $lanes end 1] getBBox] xMax]
 set level1 [expr {($row_east - $row_west) / 4}]
 set level2 [expr {($row_east - $row_west) / 8}]
+
+# The channel west of each lane, lane 0's included, has the width of the gap between lanes. A
+# lane's own pins on its west edge count as lying in that channel.
+set gap [expr {[[[lindex $lanes 1 1] getBBox] xMin] - [[[lindex $lanes 0 1] getBBox] xMax]}]
+proc channel_axis {x y} {
+  if {$y <= $::row_south || $y >= $::row_north} {
+    return {}
+  }
+  foreach entry $::lanes {
+    set lane_west [[[lindex $entry 1] getBBox] xMin]
+    if {$x >= $lane_west - $::gap && $x <= $lane_west + $::gap / 2} {
+      return [expr {$lane_west - $::gap / 2}]
+    }
+  }
+  return {}
+}
 
 set clock_net [$block findNet clk]
 if {$clock_net eq "NULL"} {
@@ -227,11 +243,23 @@ foreach entry [concat $sinks $lane_pins] {
 # them only about 130 ps earlier (lane pins at 471 to 495 ps, the top's registers at 570 to 680 ps),
 # so the lanes' registers are clocked about 180 ps after the top's. A line of buffers ahead of the
 # split did not change that: the balance moved the lane pins later by as much.
+#
+# The pins are half way up the lanes' west edges, and a net that joins them there runs across the
+# lanes, where no horizontal track is free (run r15). Each pin therefore gets a feed cell in the
+# north band over its channel, and only the feed's wire runs down the channel.
 set lane_root [trunk_cell clock_lane_root $port_x $north_line $clock_net]
+set lane_feeds 0
 foreach entry $lane_pins {
-  odb::dbITerm_connect [lindex $entry 0] $lane_root
+  lassign $entry iterm x y
+  set axis [channel_axis $x $y]
+  if {$axis eq {}} {
+    utl::error FLW 967 "The clock pin of [[$iterm getInst] getName] is not beside a channel."
+  }
+  incr lane_feeds
+  set feed [trunk_cell clock_lane_feed_$lane_feeds $axis $north_line $lane_root]
+  odb::dbITerm_connect $iterm $feed
 }
-utl::info FLW 965 "[llength $lane_pins] lane clock pins on [$lane_root getName]."
+utl::info FLW 965 "[llength $lane_pins] lane clock pins on feeds from [$lane_root getName]."
 
 # TRUNK
 set entry [trunk_path clock_trunk_entry $port_x $port_y $centre $north_line $clock_net]
@@ -250,11 +278,18 @@ foreach {band line} [list north $north_line south $south_line] {
   }
 }
 
-# Registers go to the nearest tap of their half of the strip.
+# Registers go to the nearest tap of their half of the strip. Those in the channels (the lanes'
+# control registers) go to a feed cell over their channel in the band of their half, which hangs on
+# that tap.
 array set loads {}
+set feeds [dict create]
 foreach entry $sinks {
   lassign $entry iterm x y
   set north [expr {$y >= $split_line}]
+  set axis [channel_axis $x $y]
+  if {$axis ne {}} {
+    set x $axis
+  }
   set best {}
   foreach tap $taps {
     lassign $tap net tap_x tap_north
@@ -267,9 +302,19 @@ foreach entry $sinks {
       set best_distance $distance
     }
   }
+  if {$axis ne {}} {
+    set key [list $axis $north]
+    if {![dict exists $feeds $key]} {
+      set line [expr {$north ? $north_line : $south_line}]
+      dict set feeds $key [trunk_cell clock_channel_feed_[dict size $feeds] $axis $line $best]
+      incr loads([$best getName])
+    }
+    set best [dict get $feeds $key]
+  }
   odb::dbITerm_connect $iterm $best
   incr loads([$best getName])
 }
+utl::info FLW 968 "[dict size $feeds] feed cells for the clock pins in the channels."
 
 set tap_names {}
 foreach tap $taps {
@@ -280,3 +325,45 @@ foreach tap $taps {
 }
 utl::info FLW 964 "Clock trunk of [llength $taken] cells from the split at ([format %.1f [um $centre]], [format %.1f [um $split_line]]) um."
 
+# RING CLOCK
+# ring_clk reaches the lanes' ring_clk pins and the ring registers among their control registers,
+# all in the channels at mid-height, from its port at the south end of the west edge. They hang on
+# one feed cell for each channel in the south band, on a net from a cell at the port, so no ring
+# clock wire crosses a lane. The tree builder makes the rest of the ring clock tree.
+set ring_net [$block findNet ring_clk]
+if {$ring_net eq "NULL"} {
+  utl::error FLW 969 "No net ring_clk."
+}
+set ring_port [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_pins [dict create]
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set axis [channel_axis $x $y]
+  if {$axis ne {}} {
+    dict lappend ring_pins $axis $iterm
+  }
+}
+if {[dict size $ring_pins] != [llength $lanes]} {
+  utl::error FLW 970 "Found ring clock pins beside [dict size $ring_pins] of [llength $lanes] channels."
+}
+set ring_root [trunk_cell ring_clock_lane_root [$ring_port xMax] [$ring_port yMin] $ring_net]
+set ring_count 0
+set ring_feeds 0
+dict for {axis iterms} $ring_pins {
+  incr ring_feeds
+  set feed [trunk_cell ring_clock_feed_$ring_feeds $axis $south_line $ring_root]
+  foreach iterm $iterms {
+    odb::dbITerm_disconnect $iterm
+    odb::dbITerm_connect $iterm $feed
+    incr ring_count
+  }
+}
+utl::info FLW 971 "$ring_count ring clock pins in the channels on [dict size $ring_pins] feeds from [$ring_root getName]."

@@ -27,13 +27,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(if $(HSE_LANE_VIEWS),$(HSE_LANE_V
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(if $(HSE_LANE_VIEWS),$(HSE_LANE_VIEWS)/hse_lane_fast.lib)
 
 # FLOORPLAN
-# A 3.5:1 strip of 408.24 um: a south band of 69.12 um, the lane row and a north band of 35.64 um.
-# The south band is set by the egress merge's cell area rather than by the wires that cross it.
-# The lane row is centred on the strip, and the west block takes what is left west of it.
-export DIE_AREA = 0 0 1428.84 408.24
-export CORE_AREA = 2.16 2.16 1426.68 406.08
+# A 3.5:1 strip of 425.52 um: a south band of 69.12 um, the lane row and a north band of 52.92 um.
+# The south band is set by the egress merge's cell area rather than by the wires that cross it. The
+# north band holds the ingress, dispatcher, broadcast and recirculation FIFO as well as the buses
+# that cross it, and at 35.64 um it overflowed in global routing (run r15). The lane row is centred
+# on the strip, and the west block takes what is left west of it.
+export DIE_AREA = 0 0 1489.32 425.52
+export CORE_AREA = 2.16 2.16 1487.16 423.36
 export HSE_SOUTH_BAND = 69.12
-export HSE_NORTH_BAND = 35.64
+export HSE_NORTH_BAND = 52.92
 export FOOTPRINT_TCL = $(HSE_FLOW_DIR)/top/pins.tcl
 export POST_FLOORPLAN_TCL = $(HSE_FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(HSE_FLOW_DIR)/top/lanes.tcl
@@ -89,6 +91,8 @@ export HSE_SETUP_REPAIR_ARGS = -max_iterations 800
 # flops differ by up to 890 ps, 14,384 endpoints missed hold by up to 507 ps, and the repair still
 # stood at -371 ps (scan_lockup_61) and -259 ns after 9,100 moves in 27 minutes.
 export HSE_HOLD_REPAIR = 0
+# The repair's buffers that land in the channel rows restored for the tree are moved to the bands.
+export HSE_POST_REPAIR_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 
 # GLOBAL ROUTE
 # The repair after global routing would repair hold as well, which does not converge on the present

@@ -7,9 +7,11 @@ set micron [$block getDbUnitsPerMicron]
 set halo_x [expr {round($::env(HSE_LANE_HALO) * $micron)}]
 set halo_y $halo_x
 
-# The lane row has rows only in its west block, east of the lanes and in the band of the lanes'
-# control fences, so every cell whose centre lies over the row, fence members apart, goes to a band
-# edge, north or south: the band where most of the cells on its nets lie, else the nearer one.
+# Across the height of the lane row only the band of the lanes' control fences has rows, so every
+# cell whose centre lies at that height, fence members and clock cells apart, goes to a band edge,
+# north or south: the band where most of the cells on its nets lie, else the nearer one. The script
+# runs again after the setup repair that follows the clock tree, whose buffers land in the channel
+# rows restored for the tree, and it leaves the tree's own cells there.
 set low {}
 set high {}
 set west {}
@@ -28,8 +30,8 @@ if {[llength $low] == 0} {
 }
 set bottom [expr {[tcl::mathfunc::min {*}$low] - $halo_y}]
 set top [expr {[tcl::mathfunc::max {*}$high] + $halo_y}]
-set left [expr {[tcl::mathfunc::min {*}$west] - $halo_x}]
-set right [expr {[tcl::mathfunc::max {*}$east] + $halo_x}]
+set left [[$block getCoreArea] xMin]
+set right [[$block getCoreArea] xMax]
 
 # A cell inside a lane's control fence, most often a buffer that repair_design put on a control net,
 # joins the fence and stays beside the lane pin that it drives.
@@ -46,6 +48,15 @@ set joined 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {$clock} {
     continue
   }
   set height [$master getHeight]

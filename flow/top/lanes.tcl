@@ -61,12 +61,14 @@ foreach entry $lanes {
 utl::info FLW 924 "Placed $count lanes at a pitch of $pitch um, channels of [format %.2f $channel] um."
 
 # WEST BLOCK
-# The TAP, the top ring node, the BIST controller and the reset synchronizers are fenced beside
-# lane 0 at mid-height, where the ring enters the row and the resets and BIST controls leave for
-# it. Without the fence the TAP's status register follows the lanes' BIST pins into the channels.
-# The fence is kept small (about three times the units' 630 um2), because repair buffers and
-# other cells that join no group must be legalized out of it, and the detailed placer moves a cell
-# at most 100 rows up or down.
+# The TAP, the top ring node, the BIST controller and the reset synchronizers are fenced in the
+# south band beside lane 0. The BIST results and the resets leave the lanes and their channels at
+# mid-height, and from the south band a shortest path to them runs down a channel and along the
+# band. From a block at mid-height every shortest path crossed the lanes, where no horizontal track
+# is free, and global routing overflowed there (run r15). Without the fence the TAP's status
+# register follows the lanes' BIST pins into the channels. The fence is kept small (about three
+# times the units' 630 um2), because repair buffers and other cells that join no group must be
+# legalized out of it, and the detailed placer moves a cell at most 100 rows up or down.
 set west_units {u_tap u_ring_node u_bist_ctrl u_rst_sync u_ring_rst_sync}
 set fence_width 36.0
 set fence_height 48.0
@@ -75,8 +77,7 @@ set site_width [expr {int(0.054 * $micron)}]
 set lane_box [[lindex $lanes 0 2] getBBox]
 set east [expr {[$lane_box xMin] - int($halo * $micron)}]
 set west [expr {$east - int($fence_width * $micron) / $site_width * $site_width}]
-set middle [expr {([$lane_box yMin] + [$lane_box yMax]) / 2}]
-set south [expr {[$core yMin] + ($middle - int($fence_height * $micron) / 2 - [$core yMin]) / $row_height * $row_height}]
+set south [$core yMin]
 set north [expr {$south + int($fence_height * $micron) / $row_height * $row_height}]
 set region [odb::dbRegion_create $block west_block]
 odb::dbBox_create $region $west $south $east $north
@@ -98,8 +99,8 @@ utl::info FLW 926 "Fenced $members cells of [llength $west_units] units in the w
 # LANE CONTROL REGISTERS
 # Each lane's copies of the resets and BIST controls (u_lane[i].port_*) drive pins on its west edge
 # at mid-height. A register between two single-fanout nets costs the same wirelength anywhere along
-# them, so each lane's copies are fenced in the channel beside those pins. Lane 0's join the west
-# block, which already covers its pins.
+# them, so each lane's copies are fenced in the channel beside those pins, and lane 0's in a strip
+# of the same width west of it.
 set control_pins {rst dp_rst ring_rst bist_mode bist_start}
 set low {}
 set high {}
@@ -162,15 +163,8 @@ utl::info FLW 934 "Found $drivers inverters and buffers between the control regi
 foreach entry $lanes {
   lassign $entry index name inst
   set cells [dict get $controls $index]
-  if {$index == [lindex $lanes 0 0]} {
-    foreach cell $cells {
-      $west_group addInst $cell
-    }
-    continue
-  }
   set box [$inst getBBox]
-  set previous [[lindex $lanes [expr {[lsearch -index 0 $lanes $index] - 1}] 2] getBBox]
-  set left [expr {[$previous xMax] + int($halo * $micron)}]
+  set left [expr {[$box xMin] - int(($pitch - $width - $halo) * $micron)}]
   set left [expr {[$core xMin] + ($left - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
   set right [expr {[$box xMin] - int($halo * $micron)}]
   set right [expr {[$core xMin] + ($right - [$core xMin]) / $site_width * $site_width}]
@@ -191,25 +185,27 @@ foreach entry $lanes {
 }
 utl::info FLW 930 "Fenced the control registers of $count lanes beside their west pins."
 
-# CHANNEL ROWS
-# The channels between lanes carry wires north and south only: the lanes block M1 to M6 on both
-# sides, so a cell placed in a channel can reach the next channel only across a lane, where no
-# horizontal track is free. In run r11 the placer put recirculation registers there, and 94% of the
-# gcells that global routing overflowed had no capacity at all. Empty exclusive regions did not keep
-# them out (9,439 cells in the lane row in run r12), and placement blockages stop the global placer
-# here (GPL-0304), so the rows themselves are cut back: across the height of the lane row only the
-# west block, the space east of the row and the band of the lanes' control fences keep their rows.
+# ROWS ACROSS THE LANE ROW
+# The lanes block M1 to M6, so a cell at the height of the lane row, in a channel or beside the row,
+# can reach a cell in another column only across a lane, where no horizontal track is free. In run
+# r11 the placer put recirculation registers in the channels, and 94% of the gcells that global
+# routing overflowed had no capacity at all. Empty exclusive regions did not keep them out (9,439
+# cells in the lane row in run r12), and placement blockages stop the global placer here (GPL-0304),
+# so the rows themselves are cut back. In run r17 the rows left west and east of the lanes took
+# logic and repair buffers whose nets then crossed lane 0 or lane 5. Across the height of the lane
+# row only the band of the lanes' control fences keeps its rows, in the channels and in a strip of
+# the same width west of lane 0. A row that ran on past the fence west of lane 0 left a tap cell
+# across the fence's edge, which stopped the detailed placer (DPL-0400).
 set fence [lindex [[$block findRegion lane_control_[lindex $lanes 1 0]] getBoundaries] 0]
 set row_box [[lindex $lanes 0 2] getBBox]
-set row_west [$row_box xMin]
-set row_east [[[lindex $lanes end 2] getBBox] xMax]
+set gap [expr {round(($pitch - $width) * $micron)}]
+set keep_west [expr {[$row_box xMin] - $gap + int($halo * $micron)}]
+set keep_east [[[lindex $lanes end 2] getBBox] xMax]
 set cut 0
+set levels [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= [$row_box yMin] || [$box yMin] >= [$row_box yMax]} {
-    continue
-  }
-  if {[$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
     continue
   }
   set site [$row getSite]
@@ -218,38 +214,61 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   set direction [$row getDirection]
-  set west_sites [expr {($row_west - $origin_x) / $spacing}]
-  set east_x [expr {$origin_x + ($row_east - $origin_x + $spacing - 1) / $spacing * $spacing}]
-  set east_sites [expr {([$box xMax] - $east_x) / $spacing}]
   odb::dbRow_destroy $row
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $spacing
-  }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient $direction $east_sites $spacing
-  }
   incr cut
+  if {![dict exists $levels $origin_y]} {
+    dict set levels $origin_y [list $name $site $orient $direction $spacing 0]
+  }
+  if {[$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+    continue
+  }
+  set first [expr {$origin_x + max(0, ($keep_west - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+  set sites [expr {(min([$box xMax], $keep_east) - $first) / $spacing}]
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $first $origin_y $orient $direction $sites $spacing
+    dict set levels $origin_y [lreplace [dict get $levels $origin_y] end end 1]
+  }
 }
-utl::info FLW 933 "Cut $cut rows back to the west block and the east end across the lane row."
 
-# PORT EVENT REGISTERS
-# The packet counters sit with the ring node in the west block, and the registers that take their
-# events from the ingress and egress handshakes would follow them there, 600 um from the pins whose
-# input delay leaves a third of the period. Each is fenced at the centre of its edge.
-set events {packet_in_q north packet_out_q south}
-set event_width [expr {80 * $site_width}]
-set event_height [expr {10 * $row_height}]
+# The detailed placer's improvement step finds a cell's row by counting row heights from the core's
+# bottom, and stops (DPL-0400) when a row level is missing. Every level without a row keeps a stub of
+# four sites at the east edge of the core, which the tap cell step fills with its two end cells.
+set stubs 0
+dict for {y level} $levels {
+  lassign $level name site orient direction spacing kept
+  if {$kept} {
+    continue
+  }
+  set stub_x [expr {[$core xMin] + (([$core xMax] - [$core xMin]) / $spacing - 4) * $spacing}]
+  odb::dbRow_create $block ${name}_stub $site $stub_x $y $orient $direction 4 $spacing
+  incr stubs
+}
+utl::info FLW 933 "Cut $cut rows across the lane row back to the band of the control fences in the channels, with $stubs stubs."
+
+# PACKET COUNTERS
+# The registers that take the packet counters' events from the ingress and egress handshakes would
+# follow the counters to the ring node in the west block, 600 um from the pins whose input delay
+# leaves a third of the period. Each is fenced at the centre of its edge with its counter, so the
+# increment is local and only the counter's registered value travels to the ring node (the event
+# to counter path across the strip missed by 815 ps in run r15).
+set events {packet_in_q count_in north packet_out_q count_out south}
+set event_width [expr {160 * $site_width}]
+set event_height [expr {20 * $row_height}]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set left [expr {[$core xMin] + ($centre_x - $event_width / 2 - [$core xMin]) / $site_width * $site_width}]
-foreach {register edge} $events {
+foreach {register counter edge} $events {
   set cells {}
+  set counter_cells 0
   foreach inst [$block getInsts] {
     if {[string match "${register}*" [$inst getName]]} {
       lappend cells $inst
+    } elseif {[regexp "^${counter}\\\\?\\\[" [$inst getName]]} {
+      lappend cells $inst
+      incr counter_cells
     }
   }
-  if {[llength $cells] != 1} {
-    utl::error FLW 931 "Expected one cell for $register, found [llength $cells]."
+  if {[llength $cells] != 33 || $counter_cells != 32} {
+    utl::error FLW 931 "Expected the register $register and 32 registers of $counter, found [llength $cells] cells."
   }
   if {$edge eq "north"} {
     set top [$core yMax]
@@ -262,6 +281,8 @@ foreach {register edge} $events {
   odb::dbBox_create $region $left $bottom [expr {$left + $event_width}] $top
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region $register]
-  $group addInst [lindex $cells 0]
+  foreach cell $cells {
+    $group addInst $cell
+  }
 }
-utl::info FLW 932 "Fenced the packet event registers at the ingress and egress pins."
+utl::info FLW 932 "Fenced the packet event registers and counters at the ingress and egress pins."

@@ -7,7 +7,6 @@ set die [$block getDieArea]
 source [file join [file dirname [info script]] .. scripts pin_placement.tcl]
 
 set centre [expr {([$die xMin] + [$die xMax]) / 2000.0}]
-set middle [expr {([$die yMin] + [$die yMax]) / 2000.0}]
 
 # NORTH CENTRE: INGRESS, CLOCK AND RESET
 # The dispatcher sits at the centre of the north band, so the ingress bus is split around the
@@ -22,6 +21,8 @@ spread_pins [lrange $ingress $half end] north [expr {$centre + 2.0}] [expr {$cen
 spread_pins [port_names {egr_*}] south [expr {$centre - 60.0}] [expr {$centre + 60.0}] {M5 M7}
 
 # WEST: RING, TAP, SCAN
-spread_pins [port_names {ring_*}] west [expr {$middle + 4.0}] [expr {$middle + 24.0}] {M4 M6}
-spread_pins [port_names {tck trst_n tms tdi tdo}] west [expr {$middle - 2.0}] [expr {$middle + 2.0}] {M4 M6}
-spread_pins [port_names {scan_*}] west [expr {$middle - 24.0}] [expr {$middle - 4.0}] {M4 M6}
+# These pins sit at the south end of the west edge, level with the west block in the south band.
+set south [expr {[$die yMin] / 1000.0}]
+spread_pins [port_names {ring_*}] west [expr {$south + 4.0}] [expr {$south + 24.0}] {M4 M6}
+spread_pins [port_names {tck trst_n tms tdi tdo}] west [expr {$south + 26.0}] [expr {$south + 30.0}] {M4 M6}
+spread_pins [port_names {scan_*}] west [expr {$south + 32.0}] [expr {$south + 52.0}] {M4 M6}
