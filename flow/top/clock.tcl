@@ -76,9 +76,9 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # CHANNEL ROWS
-# The channels lost their rows before placement so that no logic would land there. The tree's
-# buffers for the lane clock pins, which sit half way up the channels, have to be legalized beside
-# them, so the channels get rows again now, when only clock and repair buffers are still placed.
+# The channels and the strip west of lane 0 lost their rows before placement so that no logic would
+# land there. The tree's buffers for the clock pins half way up them have to be legalized beside
+# those pins, so they get rows again now, when only clock and repair buffers are still placed.
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set halo [expr {round($::env(HSE_LANE_HALO) * $micron)}]
@@ -90,10 +90,10 @@ foreach row [$block getRows] {
   dict set orients [$box yMin] [$row getOrient]
 }
 set restored 0
-for {set k 1} {$k < [llength $lanes]} {incr k} {
-  set west_box [[lindex $lanes [expr {$k - 1}] 1] getBBox]
+for {set k 0} {$k < [llength $lanes]} {incr k} {
   set east_box [[lindex $lanes $k 1] getBBox]
-  set left [expr {[$core xMin] + ([$west_box xMax] + $halo - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+  set west_edge [expr {[$east_box xMin] - $gap}]
+  set left [expr {[$core xMin] + ($west_edge + $halo - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
   set sites [expr {([$east_box xMin] - $halo - $left) / $site_width}]
   set right [expr {$left + $sites * $site_width}]
   for {set y [$east_box yMin]} {$y + $row_height <= [$east_box yMax] && $sites > 0} {incr y $row_height} {
