@@ -71,12 +71,33 @@ foreach inst [$block getInsts] {
     lassign $entry box group
     if {$centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax]} {
       set fence $group
+      set fence_box $box
     }
   }
+  # It joins only when every pin on its nets lies in that channel. A buffer that the resizer put on
+  # a control net shared by two lanes drove both fences from one channel, across a lane (run r19).
   if {$fence ne {}} {
-    $fence addInst $inst
-    incr joined
-    continue
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found other_x other_y
+        if {!$found} {
+          set other_x [lindex [[$other getInst] getLocation] 0]
+        }
+        if {$other_x < [$fence_box xMin] - $halo_x || $other_x > [$fence_box xMax] + 2 * $halo_x} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside} {
+      $fence addInst $inst
+      incr joined
+      continue
+    }
   }
   # A repair buffer over the row belongs with the pins of its nets, which may all lie in the far
   # band; the nearer band then costs two crossings of the row.
