@@ -94,7 +94,9 @@ stood. Every fix is carried into plan.rst and interface.rst.
        widths gives 1,267 and 885 wires, so the bands are 48 um and 34 um. The
        trial placement has since changed the lane outline, so the bands are
        recounted with the top's first floorplan.
-     - global route congestion run of the top, no overflow in the bands
+     - global route congestion run of the top, no overflow in the bands. On
+       the first floorplan (north band 35.64 um) the north band overflowed in
+       2,696 gcells (run r15); at 52.92 um it is clear (run r17)
    * - 9
      - A 128-byte IPv6-to-IPv4 packet needs input beat 1 for output beat 0 and
        leaves at 17 cycles. An ICMP error takes two passes. A zero-checksum IPv4

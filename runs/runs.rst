@@ -174,3 +174,33 @@ Runs
      - not run
      - 138,354 instances
      - r15_top_cts.rst
+   * - r17
+     - hse_top
+     - placement (north band 52.92 um, west block in the south band, clock feeds), clock tree and its repair, global route stopped
+     - -1,016.8 placed; -539.1 after the tree and its repair
+     - -1,043 placed; -1,245 after the tree
+     - not repaired
+     - 1,022 gcells after 25 rounds (stopped)
+     - not run
+     - 241,402 um2 with the lanes, 39%
+     - r17_top_grt.rst
+   * - r18
+     - hse_lane
+     - r16 routed, finished, views, whole sign-off
+     - -126.0 (sign-off, func and bist at SS)
+     - -31.7 (sign-off)
+     - -28.4 ps in shift at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 14,556 um2 cells
+     - r18_lane_route.rst
+   * - r19
+     - hse_top
+     - placement (rows only in the control-fence band), clock tree and its repair, global route stopped
+     - -956.2 placed; -439.6 after the tree and its repair
+     - -307 placed; -174.9 after the tree
+     - not repaired
+     - 1,625 gcells after 10 rounds (stopped)
+     - not run
+     - 240,962 um2 with the lanes, 39%
+     - r19_top_grt.rst

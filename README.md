@@ -10,19 +10,21 @@ ring carries configuration and counters, and an IEEE 1149.1 TAP selects the test
 March C- BIST on all macros (24 at six lanes). The levels are `hse_lane` (hardened partition) and
 `hse_top`.
 
-<img src="runs/r07_lane_route.png" width="120" alt="hse_lane routed, run r07">
+<img src="runs/r18_lane_route.png" width="120" alt="hse_lane routed, run r18">
 
-*`hse_lane` routed (run r07): logic on the west, the four SRAMs stacked on the east edge.*
+*`hse_lane` routed (run r18): logic on the west, the four SRAMs stacked on the east edge.*
 
 **Status: not signed off.** RTL, testbench, model, constraints, scan stitching and the flow stages
-to GDS are in place at both levels. The lane has been routed with no violation, finished to GDS and
-run through `signoff` whole (r07): 22 checks pass, and `rtl`, `slack`, `clocks` and `electrical`
-fail with the figures below (`SIGNOFF FAIL`). A rebuild of the lane on the current flow reached
-global routing without overflow (r16); its detailed route did not finish. The top has been placed on
-its strip with the channels between lanes clear of cells (r13, r14) and has a designed clock trunk
-through its clock tree stage (r14, r15), but no route or GDS yet, and its timing is far from closed. The
-design is four to five times the planned size. The open items are listed below and in
-`signoff/pending`.
+to GDS are in place at both levels. The lane of the current flow has been routed with no violation,
+finished to GDS with its views and run through `signoff` whole (r18): DRC, LVS, IR drop,
+equivalence, gate simulation and the bench pass, and `slack`, `electrical`, `clocks`, `rtl`, `size`
+and `mutants` fail with the figures below (`SIGNOFF FAIL`). The four-state reset, chain and
+shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
+the south band and clock feeds over the channels, and taken through its clock tree (r17, r19):
+global routing fell from 12,794 or more overflowing gcells (r15) to about 1,000 (r17), most of them
+on a handful of nets, which the flow of r20 addresses. The top has no route, GDS or whole sign-off
+run yet, and its timing is far from closed. The design is four to five times the planned size. The
+open items are listed below and in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -31,25 +33,25 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane: sign-off setup WNS -67.6 ps in func and bist (339 endpoints), hold -11.6 ps in shift (one endpoint); lane rebuilt: -216.7 ps after global route on the `bist_mode` port path (r16); top: -509.4 ps placed with cells in the channels (r12); with the channels clear -874.5 ps placed (TNS -243 ns) and -815.0 ps after the clock tree and its repair (TNS -384 ns) (r15), far outside 5% | r07, r12, r15, r16 |
-| ring clock, TCK | 4 ns, 20 ns | lane ring paths met after global route; top not read separately | r04, r05 |
-| modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels | CI |
+| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: -956.2 ps placed (TNS -307 ns) and -439.6 ps after the clock tree and its repair (TNS -174.9 ns, 3,668 endpoints), far outside 5% | r18, r19 |
+| ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top not read separately | r18 |
+| modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,359 | bench, `test=workload` |
 | shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,357 (missed by 2%) | bench, `test=shrink` |
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | bench |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20; lane: 25 of 30 (missed) | bench, r18 |
 | coverage | 90% of lines and branches | 99.32% lines, 98.67% branches | bench |
 | lane utilization | 54% | 54.0% | r02 |
-| top channels | at most 12 um | 11.34 um, with no cell in them but the lanes' control fences (37 to 78 cells) | r05, r08, r13, r15 |
+| top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 21.4% placed (r10, `scripts/check_slvt.py`) | r04, r10 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane global route on M2-M6 (checked); top grid M7-M9 | r04, r05 |
-| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: VDD 0.499%, VSS 0.554% at 68.8 mW (sign-off); lane shift: VDD 0.313%, VSS 0.313% on the routed lane (`scripts/shift_drop.py`); top not analysed | r07 |
-| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains of 1,100 to 1,101 flops, one lockup, checked on the routed lane and in CI; top 8 chains of 12,198 to 12,199 with 81 lockups at placement | r07, CI, r12 to r15 |
-| placed cells | about 210,000 | lane 117,953 routed (r07), 118,824 instances after global route (r16); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15, r16 |
-| size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260, top 86,290 (missed) | r02, r05 |
-| chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r07); top not routed. March C- reports a planted fault at its macro and address through the TAP and the ring on the synthesized six-lane top | `scripts/chain_sim.py`, `bist_sim.py` |
-| four-state reset simulation | no control output unknown after reset | fails on the r07 lane, stitched before `scan_out` was gated: `scan_out` stays X; passes on a lane placed with the current stitch script, which ends each chain in an AND with `scan_en` | `scripts/reset_sim.py` |
-| DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit; the router found none) | r07 |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top grid M7-M9 | r18, r05 |
+| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top not analysed | r18 |
+| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 with 81 lockups at placement | r18, r17, r19 |
+| placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
+| size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
+| chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18); top not routed. March C- reports a planted fault at its macro and address through the TAP and the ring on the synthesized six-lane top and in the bench (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
+| four-state reset simulation | no control output unknown after reset | passes on the lane's final netlist (r18); top not routed | `scripts/reset_sim.py` |
+| DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit) | r18 |
 
 ## What is closed and what is open
 
@@ -58,38 +60,41 @@ Closed in this state of the repository:
 * Specification (`doc/plan.rst`, `doc/interface.rst`), integration notes (`doc/integration.rst`) and
   the design review table (`doc/design_review.rst`).
 * Reference model (`model/`) and the case files it generates (`tests/cases/`).
-* Full RTL of both levels at `LANES` = 6, general for 6 to 8 lanes, and a testbench of eleven runs
-  that all pass at 6, 7 and 8 lanes. Mutants and coverage meet their bars and run in CI.
+* Full RTL of both levels at `LANES` = 6, general for 6 to 8 lanes, and a testbench of twelve runs.
+  The top's mutants and coverage meet their bars and run in CI.
 * Constraints for every mode at both levels, with a written reason above each exception.
 * Lane floorplan, pins, macro stack, power grid, scan stitching with lockups, placement, clock tree,
-  routing, GDS and views (LEF, slow, fast and typical Liberty, chain file) (r02 to r07). Top strip,
-  bands, lane row, pins and grid for six lanes (r05, r08).
+  routing, GDS and views (LEF, slow, fast and typical Liberty, chain file) (r02 to r07, r16, r18).
+  Top strip, bands, lane row, pins and grid for six lanes (r05, r08, r17).
 * Sign-off configurations for a whole run at both levels: inserted scan ports, lockup latches,
   crossings with their schemes, power workload and the top's bump feed points
   (`signoff/hse_top.bumps.toml`, generated by `scripts/bump_sources.py`).
 
 Open (figures in `signoff/pending` and `runs/`):
 
-* The lane's sign-off misses (r07): setup -67.6 ps on the shift bank's stage select fanout, hold
-  -11.6 ps on `ring_rst` into its `clk` synchronizer in shift mode, 375 data pins and 2 clock pins
-  over their slew limits, and the `rtl` check, which finds 282 registers differing through 16 that
-  synthesis removed or merged (equivalence with the synthesized netlist passes).
-* The top has no route, GDS or whole sign-off run. With the channel rows cut back (r13) no logic
-  lands between lanes, but the recirculation grant logic and parts of the egress merge sit on both
-  sides of the lane row, and their paths cross it twice (-874.5 ps placed, r15). The lanes send on
-  the recirculation bus from their south edge while its FIFO and the dispatcher are in the north
-  band; the plan puts those pins on the lane's north edge, which needs a lane run. After the tree
-  the worst path is the packet counter's event from the egress pins to the west block (-815.0 ps,
-  r15). Global routing still overflows in the lane row (12,794 gcells or more after 15 rounds, r15):
-  the lanes' BIST result pins leave at mid-height on the west edge and the router keeps crossing
-  the lanes with them; they and the recirculation pins belong on the north edge.
-* The designed clock trunk (`flow/top/clock.tcl`, r13 to r15) puts the top's registers at 1,068 to
-  1,422 ps and the lane pins at 757 to 871 ps (r15); the tree builder balances the lane pins only about
-  130 ps ahead of the registers against the lanes' own 303 to 405 ps, and the taps' trees differ with
-  their loads. Hold at the top is not repaired yet (`HSE_HOLD_REPAIR = 0`).
-* The lane's detailed route needs about 38 GB, most of the machine; the rebuild of r16 was killed in
-  its second iteration while other runs shared the machine, so the four-state reset simulation on a
-  final lane netlist with gated chain ends has still not run.
+* The lane's sign-off misses (r18): setup -126.0 ps on the shift bank's stage select fanout (1,674
+  endpoints), hold -28.4 ps on `ring_rst` into its `clk` synchronizer in shift mode, 391 data pins and
+  one clock pin over their slew limits, the `rtl` check, which finds 282 registers differing through
+  16 that synthesis removed or merged (equivalence with the synthesized netlist passes), and
+  mutants at 25 of 30. Of the five survivors, `hse_mbist.sv:151` sets a fail flag that is already
+  set and is equivalent; the new bench run that plants a stuck cell (`test=bist_fault`) passes with
+  it. The other four (`hse_builder.sv:137` and `:143` in the checksum fold, `hse_lane_out.sv:96`,
+  `hse_shift_bank.sv:180`) have no test yet.
+* The top has no route, GDS or whole sign-off run. r17 raised the north band to 52.92 um, moved the
+  west block into the south band and put every clock pin of the lane row on a feed cell over its
+  channel, and its global route fell to about 1,000 overflowing gcells after 25 rounds. r19 cut the
+  rows across the lane row back to the control-fence band; after 10 rounds its global route had 1,625
+  overflowing gcells, of which all but 38 were six nets: five buffered control nets that join the
+  fences of lanes 4 and 5 across lane 4, and one vertical net on a column without capacity over
+  lane 2. The eviction step now keeps such buffers out of the fences (r20, not finished in this
+  state).
+* Top timing after the tree and its bounded setup repair: -439.6 ps, TNS -174.9 ns (r19), led by the
+  recirculation grant logic. The clock trunk puts the four inner taps' registers within 81 ps of
+  each other and the lane pins 320 to 500 ps ahead of them (r17), but the taps at the row's ends,
+  with few loads, come up to 350 ps late. Hold at the top is not repaired yet
+  (`HSE_HOLD_REPAIR = 0`). The top has been built with the lane views of the tree stage (r16), whose
+  LEF is the same as the routed lane's.
+* The lane's detailed route needs about 40 GB (r18: 39.6 GB), most of the machine, so it runs alone.
 * The post-route ECO stage (`HSE_ECO=1`, `flow/scripts/eco.tcl` and `eco_route.tcl`) repaired the
   routed lane's timing but its detailed route needs more than the machine's 47 GB, so it is off.
 * Flat timing, the top's shift-mode drop and the top's chain, BIST and four-state simulations wait
