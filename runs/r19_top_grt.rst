@@ -40,6 +40,12 @@ Timing
      - -174.9
      - 3,668
 
+Clock arrival at SS after the tree (propagated, placement parasitics): the top's
+registers at 959.5 to 1,154.2 ps, 97% of them on the four inner taps at 1,009.2
+to 1,090.6 ps, and the lane clock pins at 586.5 to 686.6 ps, so with the lanes'
+own 303 to 405 ps their registers fall at about 890 to 1,090 ps. ``ring_clk``
+reaches its registers at 1,221 to 1,570 ps.
+
 Against r15 (-815.0 ps, -384 ns, 5,539 endpoints after the tree) the worst path
 and the total both improved; the recirculation grant is again at the top of the
 list. The post-repair eviction moved 304 cells from the channel rows to the bands.
