@@ -64,7 +64,13 @@ The three fails were taken up:
   own set condition at 0 in the flag's logic alone, so the flag is set again when
   it is already set, which changes nothing. The new run passes with it
   (``+signoff_mutant=28``), and the survivor is equivalent without a proof within
-  sign-off's minute. The lane stays at 25 of 30.
+  sign-off's minute. ``test=errors`` then got a second pass of its cases under
+  egress backpressure (ready 50% of cycles and long stalls), so that lanes still
+  owe the skip token of a recirculated first pass while their next passes
+  arrive. That catches survivor 26 (``hse_lane_out.sv:96``, ``rc_active`` without
+  ``!token_owed``), and ``signoff run signoff/hse_lane.toml --only
+  lock,design,bench,mutants`` passes the mutant bars with 26 of 30. The survivors
+  left are 14 and 30 (checksum fold), 27 (shift bank byte count) and 28.
 * ``record``: the figures moved with the new route and are recorded again by the
   next whole run.
 

@@ -141,6 +141,16 @@ task automatic test_errors();
   for (int r = 0; r < repeats; r++) send_all(packets);
   wait_drain(4000);
   check_counters();
+
+  // Again under egress backpressure, so that lanes still owe the skip token of a recirculated
+  // first pass while their next passes arrive
+  ready_percent = 50;
+  stall_percent = 2;
+  send_all(packets);
+  wait_drain(20000);
+  ready_percent = 100;
+  stall_percent = 0;
+  check_counters();
 endtask
 
 // RECIRCULATION IN PART OF THE LANES

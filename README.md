@@ -18,7 +18,8 @@ March C- BIST on all macros (24 at six lanes). The levels are `hse_lane` (harden
 to GDS are in place at both levels. The lane of the current flow has been routed with no violation,
 finished to GDS with its views and run through `signoff` whole (r18): DRC, LVS, IR drop,
 equivalence, gate simulation and the bench pass, and `slack`, `electrical`, `clocks`, `rtl`, `size`
-and `mutants` fail with the figures below (`SIGNOFF FAIL`). The four-state reset, chain and
+and `mutants` fail with the figures below (`SIGNOFF FAIL`); the mutants have since been brought to the
+bar by a bench change. The four-state reset, chain and
 shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
 the south band and clock feeds over the channels, and taken through its clock tree (r17, r19):
 global routing fell from 12,794 or more overflowing gcells (r15) to about 1,000 (r17), most of them
@@ -39,7 +40,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,359 | bench, `test=workload` |
 | shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,357 (missed by 2%) | bench, `test=shrink` |
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20; lane: 25 of 30 (missed) | bench, r18 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20; lane: 26 of 30 (25 in r18, before the backpressure phase of `test=errors`) | bench, r18 |
 | coverage | 90% of lines and branches | 99.32% lines, 98.67% branches | bench |
 | lane utilization | 54% | 54.0% | r02 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
@@ -61,7 +62,7 @@ Closed in this state of the repository:
   the design review table (`doc/design_review.rst`).
 * Reference model (`model/`) and the case files it generates (`tests/cases/`).
 * Full RTL of both levels at `LANES` = 6, general for 6 to 8 lanes, and a testbench of twelve runs.
-  The top's mutants and coverage meet their bars and run in CI.
+  Mutants of both levels' draws and coverage meet their bars; the top's run in CI.
 * Constraints for every mode at both levels, with a written reason above each exception.
 * Lane floorplan, pins, macro stack, power grid, scan stitching with lockups, placement, clock tree,
   routing, GDS and views (LEF, slow, fast and typical Liberty, chain file) (r02 to r07, r16, r18).
@@ -75,11 +76,14 @@ Open (figures in `signoff/pending` and `runs/`):
 * The lane's sign-off misses (r18): setup -126.0 ps on the shift bank's stage select fanout (1,674
   endpoints), hold -28.4 ps on `ring_rst` into its `clk` synchronizer in shift mode, 391 data pins and
   one clock pin over their slew limits, the `rtl` check, which finds 282 registers differing through
-  16 that synthesis removed or merged (equivalence with the synthesized netlist passes), and
-  mutants at 25 of 30. Of the five survivors, `hse_mbist.sv:151` sets a fail flag that is already
-  set and is equivalent; the new bench run that plants a stuck cell (`test=bist_fault`) passes with
-  it. The other four (`hse_builder.sv:137` and `:143` in the checksum fold, `hse_lane_out.sv:96`,
-  `hse_shift_bank.sv:180`) have no test yet.
+  16 that synthesis removed or merged (equivalence with the synthesized netlist passes). The lane's
+  mutants were at 25 of 30 in r18. `test=errors` now sends its cases a second time under egress
+  backpressure, which catches `hse_lane_out.sv:96` (a lane that still owes the skip token of a
+  recirculated pass sending its next pass on the recirculation bus), so the lane's draw is at 26
+  of 30 (`signoff run signoff/hse_lane.toml --only lock,design,bench,mutants`). Of the survivors,
+  `hse_mbist.sv:151` sets a fail flag that is already set and is equivalent; the bench run that
+  plants a stuck cell (`test=bist_fault`) passes with it. `hse_builder.sv:137` and `:143` (checksum
+  fold) and `hse_shift_bank.sv:180` have no test yet.
 * The top has no route, GDS or whole sign-off run. r17 raised the north band to 52.92 um, moved the
   west block into the south band and put every clock pin of the lane row on a feed cell over its
   channel, and its global route fell to about 1,000 overflowing gcells after 25 rounds. r19 cut the
