@@ -204,3 +204,13 @@ Runs
      - not run
      - 240,962 um2 with the lanes, 39%
      - r19_top_grt.rst
+   * - r20
+     - hse_top
+     - placement, clock tree and its repair (fence buffers kept to their channel), global route stopped
+     - -956.1 placed; -456.1 after the tree and its repair
+     - -314 placed; -243.8 after the tree
+     - not repaired
+     - 1,189 gcells after 10 rounds (stopped), all but 16 on four nets
+     - not run
+     - 240,963 um2 with the lanes, 39%
+     - r20_top_grt.rst

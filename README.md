@@ -22,8 +22,8 @@ and `mutants` fail with the figures below (`SIGNOFF FAIL`); the mutants have sin
 bar by a bench change. The four-state reset, chain and
 shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
 the south band and clock feeds over the channels, and taken through its clock tree (r17, r19):
-global routing fell from 12,794 or more overflowing gcells (r15) to about 1,000 (r17), most of them
-on a handful of nets, which the flow of r20 addresses. The top has no route, GDS or whole sign-off
+global routing fell from 12,794 or more overflowing gcells (r15) to 1,189 after 10 rounds (r20), all
+but 16 of them on four nets. The top has no route, GDS or whole sign-off
 run yet, and its timing is far from closed. The design is four to five times the planned size. The
 open items are listed below and in `signoff/pending`.
 
@@ -90,8 +90,11 @@ Open (figures in `signoff/pending` and `runs/`):
   rows across the lane row back to the control-fence band; after 10 rounds its global route had 1,625
   overflowing gcells, of which all but 38 were six nets: five buffered control nets that join the
   fences of lanes 4 and 5 across lane 4, and one vertical net on a column without capacity over
-  lane 2. The eviction step now keeps such buffers out of the fences (r20, not finished in this
-  state).
+  lane 2. With such buffers kept out of the fences (r20) the count after 10 rounds fell to 1,189, all
+  but 16 on four nets: the buffers now stand in the bands but still drive the control registers of
+  lanes 4 and 5, and the shortest wire between the two channels crosses lane 4. Each lane's
+  control registers need inputs that reach only their own channel (a buffer per channel in a band,
+  or a register stage of their own) before the top can be routed.
 * Top timing after the tree and its bounded setup repair: -439.6 ps, TNS -174.9 ns (r19), led by the
   recirculation grant logic. The clock trunk puts the four inner taps' registers within 81 ps of
   each other and the lane pins 320 to 500 ps ahead of them (r17), but the taps at the row's ends,
