@@ -71,8 +71,14 @@ The three fails were taken up:
   ``!token_owed``), and ``signoff run signoff/hse_lane.toml --only
   lock,design,bench,mutants`` passes the mutant bars with 26 of 30. The survivors
   left are 14 and 30 (checksum fold), 27 (shift bank byte count) and 28.
-* ``record``: the figures moved with the new route and are recorded again by the
-  next whole run.
+* ``record``: the figures moved with the new route and were recorded again
+  (``--record``, ``runs/signoff.csv``).
+
+With these changes a whole run on the same lane ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hse_lane (not signed off): 23 passed; open: size, rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Own checks on the final netlist and database
 --------------------------------------------

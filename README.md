@@ -18,8 +18,9 @@ March C- BIST on all macros (24 at six lanes). The levels are `hse_lane` (harden
 to GDS are in place at both levels. The lane of the current flow has been routed with no violation,
 finished to GDS with its views and run through `signoff` whole (r18): DRC, LVS, IR drop,
 equivalence, gate simulation and the bench pass, and `slack`, `electrical`, `clocks`, `rtl`, `size`
-and `mutants` fail with the figures below (`SIGNOFF FAIL`); the mutants have since been brought to the
-bar by a bench change. The four-state reset, chain and
+and `mutants` fail with the figures below (`SIGNOFF FAIL`). With the mutants brought to the bar by a
+bench change, the same lane's whole run ends `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open:
+size, rtl, slack, clocks, electrical`, every miss on the pending list. The four-state reset, chain and
 shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
 the south band and clock feeds over the channels, and taken through its clock tree (r17, r19):
 global routing fell from 12,794 or more overflowing gcells (r15) to 1,189 after 10 rounds (r20), all
