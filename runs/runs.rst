@@ -214,3 +214,13 @@ Runs
      - not run
      - 240,963 um2 with the lanes, 39%
      - r20_top_grt.rst
+   * - r21
+     - hse_top
+     - placement and clock tree with a buffer per channel for nets into several channels; the tree stage stopped on a name clash
+     - -957.0 placed; -446.4 after the tree's repair
+     - -313 placed; -209.8 after the tree's repair
+     - not repaired
+     - not run
+     - not run
+     - not read
+     - r21_top_cts.rst

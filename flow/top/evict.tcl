@@ -129,3 +129,76 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 942 "Moved $moved cells from over the lane row to the bands, and $joined into the control fences."
+
+# NETS INTO SEVERAL CHANNELS
+# A net whose loads lie half way up two or more channels, such as a buffered reset or BIST control
+# that feeds the registers of neighbouring lanes, is joined most shortly across a lane, and global
+# routing keeps that crossing (run r20). Each channel's loads get a buffer of their own at the
+# band edge under the channel, so the net itself stays in the band.
+set lane_west [lsort -integer $west]
+set channel_gap [expr {[lindex $lane_west 1] - [tcl::mathfunc::min {*}$east]}]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 943 "No cell BUFx4_ASAP7_75t_R for the channel buffers."
+}
+set split_nets 0
+set split_buffers 0
+set buffer_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} {
+    continue
+  }
+  set driver_y {}
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver_y [lindex [$inst getLocation] 1]
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y <= $bottom || $y >= $top} {
+      continue
+    }
+    foreach lane_x $lane_west {
+      if {$x >= $lane_x - $channel_gap && $x < $lane_x} {
+        dict lappend groups $lane_x $iterm
+      }
+    }
+  }
+  if {[dict size $groups] < 2 || $driver_y eq {}} {
+    continue
+  }
+  set edge [expr {$driver_y >= $top ? $top : $bottom - [$buffer_master getHeight]}]
+  dict for {lane_x loads} $groups {
+    # The script runs after placement and again after the tree, so names already taken are skipped.
+    while {[$block findInst channel_buffer_$buffer_index] ne "NULL"} {
+      incr buffer_index
+    }
+    set name channel_buffer_$buffer_index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    $buffer setLocation [expr {$lane_x - $channel_gap / 2}] $edge
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    foreach load $loads {
+      odb::dbITerm_disconnect $load
+      odb::dbITerm_connect $load $output
+    }
+    foreach mterm [$buffer_master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        odb::dbITerm_connect [$buffer findITerm [$mterm getName]] $net
+      } else {
+        odb::dbITerm_connect [$buffer findITerm [$mterm getName]] $output
+      }
+    }
+    incr split_buffers
+  }
+  incr split_nets
+}
+utl::info FLW 944 "Gave $split_buffers channel buffers to $split_nets nets with loads in several channels."

@@ -94,8 +94,10 @@ Open (figures in `signoff/pending` and `runs/`):
   lane 2. With such buffers kept out of the fences (r20) the count after 10 rounds fell to 1,189, all
   but 16 on four nets: the buffers now stand in the bands but still drive the control registers of
   lanes 4 and 5, and the shortest wire between the two channels crosses lane 4. Each lane's
-  control registers need inputs that reach only their own channel (a buffer per channel in a band,
-  or a register stage of their own) before the top can be routed.
+  control registers need inputs that reach only their own channel before the top can be routed.
+  The eviction script now gives each channel's loads of such a net a buffer of its own at the band
+  edge (r21); its first run stopped on a name clash in the script's second call, which is fixed, and
+  the top's global route with these buffers has not been run yet.
 * Top timing after the tree and its bounded setup repair: -439.6 ps, TNS -174.9 ns (r19), led by the
   recirculation grant logic. The clock trunk puts the four inner taps' registers within 81 ps of
   each other and the lane pins 320 to 500 ps ahead of them (r17), but the taps at the row's ends,
