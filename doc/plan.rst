@@ -667,7 +667,11 @@ mid-height, where every shortest path to the other lanes crosses them, and globa
 routing kept most of those wires across the lanes. Each lane's own copies of the
 resets and BIST controls (five registers) are fenced in the channel west of the
 lane, 7.02 um wide and 10 rows above and below its control pins, lane 0's in a
-strip of the same width west of it. A register between two single-fanout nets costs the same
+strip of the same width west of it. Their inputs are shared by all lanes, and a
+net that reaches two channels at mid-height is joined most shortly across a lane
+(run r20), so the flow gives each channel's loads of such a net a buffer of their
+own at the band edge under the channel. No cell other than these registers and
+the clock tree's buffers stands at the height of the lane row. A register between two single-fanout nets costs the same
 wirelength anywhere along them, so unfenced copies can sit at the source. In run
 r05 synthesis had also merged the copies into one register, which drove 800 um to
 lane 5, and the registers are now kept. The same fences hold each lane's
