@@ -21,6 +21,32 @@ after placement. The tree and its bounded setup repair reached -446.4 ps (TNS
 The buffers were named by a count that starts at zero in every call, so the
 second call met the names of the first, ``odb::dbInst_create`` returned NULL, and
 the script went on with it. The names now skip those already taken, which was
-tried on r19's database with two of the names taken beforehand. The run was not
-repeated in this state, since the changed script reruns placement, so the top's
-global route with the channel buffers has not been seen yet.
+tried on r19's database with two of the names taken beforehand.
+
+To see the global route before the session ended, the tree and global routing
+stages were then run by hand on r21's placement with the fixed script (the ORFS
+targets ``clean_cts do-cts clean_route do-5_1_grt`` with the same settings,
+outside ``flow/flow.mk``, whose stage hashes would have rerun placement for the
+changed script; the script's first call, the one that placement runs, behaves as
+before). The tree's repair again ended at -446.4 ps (TNS -209.8 ns, 4,180
+endpoints), and the second call gave 2 channel buffers to 1 net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after round
+     - horizontal gcells
+     - vertical gcells
+   * - 5
+     - 1,642
+     - 10,000 or more (the report lists 10,000)
+   * - 10
+     - 19
+     - 535
+
+No net crosses a lane horizontally any more. Of the 554 gcells left after round
+10, 527 are the one vertical net over lane 2 (``u_recirc/net4236``, from a
+buffer in the north band to one in the south band at x = 676 um) on a column of
+gcells without vertical capacity, and 16 lie in the south band around the egress
+merge. The route was stopped after round 10, at the end of the session, so the
+top has not reached detailed routing. The vertical net is the next thing to read.

@@ -216,11 +216,11 @@ Runs
      - r20_top_grt.rst
    * - r21
      - hse_top
-     - placement and clock tree with a buffer per channel for nets into several channels; the tree stage stopped on a name clash
+     - placement and clock tree with a buffer per channel for nets into several channels; the tree stage stopped on a name clash, then tree and global route by hand, stopped
      - -957.0 placed; -446.4 after the tree's repair
      - -313 placed; -209.8 after the tree's repair
      - not repaired
-     - not run
+     - 554 gcells after 10 rounds, 527 of them on one vertical net
      - not run
      - not read
      - r21_top_cts.rst

@@ -23,8 +23,8 @@ bench change, the same lane's whole run ends `SIGNOFF OPEN hse_lane (not signed 
 size, rtl, slack, clocks, electrical`, every miss on the pending list. The four-state reset, chain and
 shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
 the south band and clock feeds over the channels, and taken through its clock tree (r17, r19):
-global routing fell from 12,794 or more overflowing gcells (r15) to 1,189 after 10 rounds (r20), all
-but 16 of them on four nets. The top has no route, GDS or whole sign-off
+global routing fell from 12,794 or more overflowing gcells (r15) to 554 after 10 rounds (r21), 527 of
+them on one net. The top has no route, GDS or whole sign-off
 run yet, and its timing is far from closed. The design is four to five times the planned size. The
 open items are listed below and in `signoff/pending`.
 
@@ -96,8 +96,9 @@ Open (figures in `signoff/pending` and `runs/`):
   lanes 4 and 5, and the shortest wire between the two channels crosses lane 4. Each lane's
   control registers need inputs that reach only their own channel before the top can be routed.
   The eviction script now gives each channel's loads of such a net a buffer of its own at the band
-  edge (r21); its first run stopped on a name clash in the script's second call, which is fixed, and
-  the top's global route with these buffers has not been run yet.
+  edge (r21). With it, run by hand from the tree stage on r21's placement, no net crosses a lane
+  horizontally, and 554 gcells overflowed after 10 rounds, 527 of them on one vertical net over
+  lane 2 that lies on a column without vertical capacity (r21, not yet through `flow/flow.mk`).
 * Top timing after the tree and its bounded setup repair: -439.6 ps, TNS -174.9 ns (r19), led by the
   recirculation grant logic. The clock trunk puts the four inner taps' registers within 81 ps of
   each other and the lane pins 320 to 500 ps ahead of them (r17), but the taps at the row's ends,
