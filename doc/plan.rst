@@ -670,7 +670,9 @@ lane, 7.02 um wide and 10 rows above and below its control pins, lane 0's in a
 strip of the same width west of it. Their inputs are shared by all lanes, and a
 net that reaches two channels at mid-height is joined most shortly across a lane
 (run r20), so the flow gives each channel's loads of such a net a buffer of their
-own at the band edge under the channel. No cell other than these registers and
+own at the band edge under the channel. A net with loads in one channel and pins
+in both bands gets the same buffer, since its shortest tree climbs over a lane
+and branches across the lane's edge into the channel (one net of run r21). No cell other than these registers and
 the clock tree's buffers stands at the height of the lane row. A register between two single-fanout nets costs the same
 wirelength anywhere along them, so unfenced copies can sit at the source. In run
 r05 synthesis had also merged the copies into one register, which drove 800 um to
@@ -698,6 +700,15 @@ Lanes route and power on M1 to M6, with supply pins on M6. The top routes signal
 on M1 to M7 and powers on M7 to M9. M8 and M9 carry power only. Over the lanes the
 top has M7 alone, which carries the clock and the few signals that cross a lane
 vertically.
+
+The global router of the flow counts a layer over a hard block as unusable when
+the layers below it are blocked there and it is the highest layer that it routes.
+With M7 as its highest layer it therefore gave no M7 track over any lane, and the
+vertical nets between the bands had only the channels (runs r19 to r21, where
+global routing ended each time with a few hundred overflowing gcells over the
+lanes). The top's global routing is given M8 as its highest layer with no
+capacity on it (``flow/top/fastroute.tcl``), so no signal is put on M8 and M7 over
+the lanes keeps its tracks; detailed routing stays on M2 to M7.
 
 Power grid and IR drop
 ----------------------
@@ -936,3 +947,26 @@ Every total is far above 210,000, and the rule selects 6, which the design now
 uses. The estimates of 24,000 and 18,000 cells were four and five times low, so
 the plan's size figures are corrected to the measured ones here rather than met.
 The throughput section gives the measured rates at 6 lanes.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at the commit that adds this section. The runs
+that call for RTL work (the lane's routed sign-off run r18 and the top's runs r17
+to r22) did not change the RTL: their misses are in the layout flow, except the
+items below, which stay open with the report that gives each one its reason. A
+later RTL change needs such a reason, from a report, a design-review finding or a
+failing test, and its commit names it.
+
+* Lane setup at SS, -126.0 ps over 1,674 endpoints in func and bist (run r18,
+  ``slack`` check): the shift bank's stage select fans out into the whole
+  ``shift_data`` word. A register copy of the select for each quarter of the
+  word is the candidate change.
+* ``hse_shift_bank`` loses the first beat of a pass that arrives in the cycle
+  after it flushes a growing pass (found by a probe of the bench). The
+  dispatcher's idle cycle after each fresh packet stands in (see Dispatch and the
+  room flag).
+* Shrink throughput at six lanes, 1,357 cycles per 1,000 passes against 1,333
+  (bench, ``test=shrink``).
+* An IPv4-to-IPv6 ICMP error whose embedded header with options ends past byte 96
+  is dropped, where RFC 7915 would translate it.

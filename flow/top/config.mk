@@ -46,6 +46,8 @@ export TAPCELL_TCL = $(HSE_FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(HSE_FLOW_DIR)/top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Global routing gets M8 at no capacity, so that M7 over the lanes keeps its tracks (see the script).
+export FASTROUTE_TCL = $(HSE_FLOW_DIR)/top/fastroute.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -134,7 +134,10 @@ utl::info FLW 942 "Moved $moved cells from over the lane row to the bands, and $
 # A net whose loads lie half way up two or more channels, such as a buffered reset or BIST control
 # that feeds the registers of neighbouring lanes, is joined most shortly across a lane, and global
 # routing keeps that crossing (run r20). Each channel's loads get a buffer of their own at the
-# band edge under the channel, so the net itself stays in the band.
+# band edge under the channel, so the net itself stays in the band. The same holds for a net with
+# loads in one channel and pins in both bands: its shortest tree runs up over a lane and branches
+# across the lane's edge into the channel, where no horizontal layer is free (net9490 of run r21,
+# which still overflowed 25 gcells after 15 rounds once M7 over the lanes was free).
 set lane_west [lsort -integer $west]
 set channel_gap [expr {[lindex $lane_west 1] - [tcl::mathfunc::min {*}$east]}]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -150,17 +153,23 @@ foreach net [$block getNets] {
   }
   set driver_y {}
   set groups [dict create]
+  set north 0
+  set south 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
     if {[$iterm isOutputSignal]} {
-      set driver_y [lindex [$inst getLocation] 1]
-      continue
+      set driver_y $y
     }
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$y <= $bottom || $y >= $top} {
+    if {$y >= $top} {
+      incr north
+    } elseif {$y <= $bottom} {
+      incr south
+    }
+    if {[$iterm isOutputSignal] || $y <= $bottom || $y >= $top} {
       continue
     }
     foreach lane_x $lane_west {
@@ -169,7 +178,10 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[dict size $groups] < 2 || $driver_y eq {}} {
+  if {$driver_y eq {} || [dict size $groups] == 0} {
+    continue
+  }
+  if {[dict size $groups] < 2 && ($north == 0 || $south == 0)} {
     continue
   }
   set edge [expr {$driver_y >= $top ? $top : $bottom - [$buffer_master getHeight]}]
@@ -201,4 +213,4 @@ foreach net [$block getNets] {
   }
   incr split_nets
 }
-utl::info FLW 944 "Gave $split_buffers channel buffers to $split_nets nets with loads in several channels."
+utl::info FLW 944 "Gave $split_buffers channel buffers to $split_nets nets with loads in several channels or in one channel and both bands."
