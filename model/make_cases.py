@@ -558,7 +558,38 @@ def errors_set(seed):
     for present, tags in ((401, 0), (640, 2), (1100, 1), (1232, 0), (1224, 2)):
         shrink(build.ipv6_error(1, build.rng.choice([0, 3, 4]), bytes(4), build.rng.choice([PROTO_UDP, PROTO_TCP, PROTO_ICMPV6]),
                                 present=min(present, 1232 - 4 * tags), tags=tags), "two_pass", port_en=build.rng.bits(1))
+
+    # outer IPv4 header checksum of an ICMPv6 error's second pass, whose 20-byte shrink the lane
+    # applies by adding the complement of 20 to the first pass's header sum (RFC 1624)
+    for target in OUTER_SUMS:
+        frame, addr = outer_sum_error(build, target)
+        shrink(frame, "two_pass", addr=addr, port_en=0)
     return cases
+
+
+# Header sums (the complement of the checksum) of the first pass's outer IPv4 header. Adding the
+# complement of 20 carries out of bit i exactly when the sum's low i bits are 21 or more: 4 and
+# 0x8004 give no carry at all, 20 only the end-around one, and the others carry from bit 0, 5, 6,
+# 9 and 12 up through the rest of the word.
+OUTER_SUMS = (0x0004, 0x0014, 0x0015, 0x001F, 0x0040, 0x0200, 0x1000, 0x8004)
+
+
+def outer_sum_error(build, target):
+    """An ICMPv6 error whose first pass leaves an outer IPv4 header that sums to target.
+
+    The binding's address is the outer IPv4 source, so its low word moves the sum one for one."""
+    frame = build.ipv6_error(1, build.rng.choice([0, 3, 4]), bytes(4), PROTO_UDP, present=48)
+    addr = int.from_bytes(build.ipv4_address(), "big")
+    for _ in range(3):
+        result = nat64.translate(frame, make_user(translate=1, to_ipv4=1, addr=addr))
+        first = result.recirculated
+        l3, _ = nat64.find_l3(first)
+        total = ~get16(first, l3 + 10) & 0xFFFF
+        if total == target:
+            return frame, addr
+        low = nat64.fold((addr & 0xFFFF) + (target - total) % 0xFFFF)
+        addr = (addr & 0xFFFF0000) | (low & 0xFFFF)
+    raise ValueError("outer header sum 0x%04x not reached" % target)
 
 
 def pfx_set(seed):

@@ -1,5 +1,8 @@
 # The bump feed points are generated from the top's floorplan by scripts/bump_sources.py.
 include = ["signoff/hse_top.limits.toml", "signoff/hse_top.bumps.toml"]
+# The top holds six lanes' layout and about 140,000 of its own cells: each tool gets six times its
+# default time.
+patience = 6
 design = "designs/hse_top.json"
 
 [files]
