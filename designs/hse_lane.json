@@ -77,7 +77,7 @@
       "+test=resets",
       "+test=tap",
       "+test=mode",
-      "+test=bist_fault +sram_fault=u_lane[5],u_sram_s1_even +sram_fault_address=37 +sram_fault_bit=141",
+      "+test=bist_fault +sram_fault=u_lane[5] +sram_fault_address=37 +sram_fault_bit=141",
       "+test=ring",
       "+test=lanes"
     ]

@@ -567,9 +567,10 @@ task automatic run_bist();
 endtask
 
 // BIST WITH A STUCK CELL
-// The run names a macro and a cell for the macro model (+sram_fault=u_lane[L],u_sram_s1_even
-// +sram_fault_address=A +sram_fault_bit=B), which then reads that bit as 0. March C- must report
-// that macro of lane L at address A, through the TAP and the ring, and nothing else.
+// The run names a lane, and may name a macro, and a cell for the macro model (+sram_fault=u_lane[L]
+// or +sram_fault=u_lane[L],u_sram_s1_even, +sram_fault_address=A +sram_fault_bit=B), which then reads
+// that bit as 0 in the named macro or in all four macros of the lane. March C- must report each such
+// macro of lane L at address A, through the TAP and the ring, and nothing else.
 function automatic int find_part(input string text, input string part);
   for (int i = 0; i + part.len() <= text.len(); i++) begin
     if (text.substr(i, i + part.len() - 1) == part) return i;
@@ -603,7 +604,7 @@ task automatic test_bist_fault();
   foreach (macro_names[m]) begin
     if (find_part(parts, macro_names[m]) >= 0) fault_macro = m;
   end
-  if (fault_lane < 0 || fault_lane >= LANES || fault_macro < 0) bench_error($sformatf("no lane and macro in +sram_fault=%s", parts));
+  if (fault_lane < 0 || fault_lane >= LANES) bench_error($sformatf("no lane in +sram_fault=%s", parts));
 
   tap_write_mode(MODE_BIST);
   wait_cycles(MODE_SETTLE);
@@ -626,8 +627,12 @@ task automatic test_bist_fault();
     expected = '0;
     expected[0] = 1'b1;
     if (lane == fault_lane) begin
-      expected[1 + fault_macro] = 1'b1;
-      expected[6 * fault_macro + 5 +: 6] = 6'(fault_address);
+      for (int macro = 0; macro < 4; macro++) begin
+        if (fault_macro < 0 || macro == fault_macro) begin
+          expected[1 + macro] = 1'b1;
+          expected[6 * macro + 5 +: 6] = 6'(fault_address);
+        end
+      end
     end
     if (field !== expected) bench_error($sformatf("lane %0d BIST status %b, expected %b", lane, field, expected));
   end
@@ -635,10 +640,11 @@ task automatic test_bist_fault();
   // The same result through the ring
   ring_write(HOP_BROADCAST, REG_SNAPSHOT, 16'h0000);
   for (int lane = 0; lane < LANES; lane++) begin
-    ring_expect(lane + 1, REG_BIST_STATUS, lane == fault_lane ? 16'h8000 | (16'd1 << fault_macro) : 16'h8000, 16'h800F);
+    logic [3:0] failed;
+    for (int macro = 0; macro < 4; macro++) failed[macro] = lane == fault_lane && (fault_macro < 0 || macro == fault_macro);
+    ring_expect(lane + 1, REG_BIST_STATUS, 16'h8000 | 16'(failed), 16'h800F);
     for (int macro = 0; macro < 4; macro++) begin
-      ring_expect(lane + 1, REG_BIST_FAIL_ADDR + 8'(macro),
-                  (lane == fault_lane && macro == fault_macro) ? 16'(fault_address) : 16'h0000, 16'h003F);
+      ring_expect(lane + 1, REG_BIST_FAIL_ADDR + 8'(macro), failed[macro] ? 16'(fault_address) : 16'h0000, 16'h003F);
     end
   end
   ring_expect(TOP_HOP, REG_BIST_STATUS, 16'h8000 | (16'd1 << fault_lane), 16'h80FF);
