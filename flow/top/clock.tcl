@@ -116,10 +116,41 @@ utl::info FLW 966 "Restored $restored rows in the channels for the clock trees."
 
 # PLACEMENT OF TRUNK CELLS
 # Trunk cells are fixed on the nearest free row site, so the legalizer works round them and the
-# empty regions of the channels do not push them out.
+# empty regions of the channels do not push them out. A site is free when no trunk cell placed
+# before and no fixed cell (tap and edge cells) overlaps it; in run r22 a soft penalty let two
+# pairs of trunk cells share a site and put the ring root on a tap cell, which the legality check
+# after global routing rejected.
 set cell_width [$master getWidth]
 set taken {}
+global fixed_spans
+set fixed_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
 
+proc site_free {x y} {
+  set right [expr {$x + $::cell_width}]
+  foreach spot $::taken {
+    lassign $spot taken_x taken_y
+    if {$taken_y == $y && $taken_x < $right && $taken_x + $::cell_width > $x} {
+      return 0
+    }
+  }
+  if {[dict exists $::fixed_spans $y]} {
+    foreach span [dict get $::fixed_spans $y] {
+      if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# The nearest free site of any row, looking up to 40 sites either side of the point in each row.
 proc free_site {x y} {
   set best {}
   set best_cost {}
@@ -129,19 +160,29 @@ proc free_site {x y} {
     if {[$box xMax] - [$box xMin] < $::cell_width} {
       continue
     }
-    set site_x [expr {[$box xMin] + (($x - [$box xMin]) / $::site_width) * $::site_width}]
-    set site_x [expr {max([$box xMin], min($site_x, [$box xMax] - $::cell_width))}]
-    set cost [expr {abs($site_x - $x) + abs($row_y - $y)}]
-    foreach spot $::taken {
-      lassign $spot taken_x taken_y
-      if {$taken_y == $row_y && abs($taken_x - $site_x) < 2 * $::cell_width} {
-        set cost [expr {$cost + 10 * $::micron}]
+    if {$best_cost ne {} && abs($row_y - $y) >= $best_cost} {
+      continue
+    }
+    set snapped [expr {[$box xMin] + (($x - [$box xMin]) / $::site_width) * $::site_width}]
+    for {set step 0} {$step <= 80} {incr step} {
+      set offset [expr {($step + 1) / 2 * $::site_width * ($step % 2 ? 1 : -1)}]
+      set site_x [expr {$snapped + $offset}]
+      if {$site_x < [$box xMin] || $site_x + $::cell_width > [$box xMax]} {
+        continue
+      }
+      set cost [expr {abs($site_x - $x) + abs($row_y - $y)}]
+      if {$best_cost ne {} && $cost >= $best_cost} {
+        continue
+      }
+      if {[site_free $site_x $row_y]} {
+        set best [list $site_x $row_y [$row getOrient]]
+        set best_cost $cost
+        break
       }
     }
-    if {$best_cost eq {} || $cost < $best_cost} {
-      set best [list $site_x $row_y [$row getOrient]]
-      set best_cost $cost
-    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 969 "No free site for a clock trunk cell near ([um $x], [um $y]) um."
   }
   lappend ::taken [lrange $best 0 1]
   return $best
