@@ -96,7 +96,9 @@ stood. Every fix is carried into plan.rst and interface.rst.
        recounted with the top's first floorplan.
      - global route congestion run of the top, no overflow in the bands. On
        the first floorplan (north band 35.64 um) the north band overflowed in
-       2,696 gcells (run r15); at 52.92 um it is clear (run r17)
+       2,696 gcells (run r15); at 52.92 um it is clear (run r17), and the
+       whole global route ends without overflow once M7 over the lanes is
+       free to the router (run r22)
    * - 9
      - A 128-byte IPv6-to-IPv4 packet needs input beat 1 for output beat 0 and
        leaves at 17 cycles. An ICMP error takes two passes. A zero-checksum IPv4

@@ -701,14 +701,14 @@ on M1 to M7 and powers on M7 to M9. M8 and M9 carry power only. Over the lanes t
 top has M7 alone, which carries the clock and the few signals that cross a lane
 vertically.
 
-The global router of the flow counts a layer over a hard block as unusable when
-the layers below it are blocked there and it is the highest layer that it routes.
-With M7 as its highest layer it therefore gave no M7 track over any lane, and the
-vertical nets between the bands had only the channels (runs r19 to r21, where
-global routing ended each time with a few hundred overflowing gcells over the
-lanes). The top's global routing is given M8 as its highest layer with no
-capacity on it (``flow/top/fastroute.tcl``), so no signal is put on M8 and M7 over
-the lanes keeps its tracks; detailed routing stays on M2 to M7.
+The global router of the flow gave no M7 track over any lane while M7 was the
+highest layer that it routes, and every M7 track there once M8 was added (its
+resource query on run r21's database). Vertical nets between the bands then had
+only the channels (runs r19 to r21, where global routing was stopped with
+hundreds of overflowing gcells over the lanes). The top's global routing is given
+M8 as its highest layer with no capacity on it (``flow/top/fastroute.tcl``), so no
+signal is put on M8 and M7 over the lanes keeps its tracks; detailed routing stays
+on M2 to M7. Global routing then ended without overflow (run r22).
 
 Power grid and IR drop
 ----------------------

@@ -224,3 +224,13 @@ Runs
      - not run
      - not read
      - r21_top_cts.rst
+   * - r22
+     - hse_top
+     - from synthesis on the routed lane's views, M7 over the lanes free for global routing; global route ended without overflow, then the legality check stopped the stage on overlapping clock trunk cells
+     - -955.05 placed; -442.3 after the tree's repair
+     - -308.2 placed; -206.4 after the tree's repair
+     - not repaired
+     - none after 17 rounds (860 after round 5, 42 after round 10)
+     - not run
+     - 240,974 um2 with the lanes, 39%
+     - r22_top_grt.rst

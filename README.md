@@ -41,7 +41,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,359 | bench, `test=workload` |
 | shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,357 (missed by 2%) | bench, `test=shrink` |
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20; lane: 26 of 30 (25 in r18, before the backpressure phase of `test=errors`) | bench, r18 |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 in control; lane: 29 of 30, 20 of 20 in control (25 of 30 in r18, before the bench runs added since) | bench, r18 |
 | coverage | 90% of lines and branches | 99.32% lines, 98.67% branches | bench |
 | lane utilization | 54% | 54.0% | r02 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
@@ -51,7 +51,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 with 81 lockups at placement | r18, r17, r19 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
-| chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18); top not routed. March C- reports a planted fault at its macro and address through the TAP and the ring on the synthesized six-lane top and in the bench (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
+| chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18); top not routed. March C- reports a planted fault at its macro and address through the TAP and the ring on the synthesized six-lane top, and in the bench, which plants it in all four macros of one lane (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
 | four-state reset simulation | no control output unknown after reset | passes on the lane's final netlist (r18); top not routed | `scripts/reset_sim.py` |
 | DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit) | r18 |
 
@@ -78,13 +78,17 @@ Open (figures in `signoff/pending` and `runs/`):
   endpoints), hold -28.4 ps on `ring_rst` into its `clk` synchronizer in shift mode, 391 data pins and
   one clock pin over their slew limits, the `rtl` check, which finds 282 registers differing through
   16 that synthesis removed or merged (equivalence with the synthesized netlist passes). The lane's
-  mutants were at 25 of 30 in r18. `test=errors` now sends its cases a second time under egress
-  backpressure, which catches `hse_lane_out.sv:96` (a lane that still owes the skip token of a
-  recirculated pass sending its next pass on the recirculation bus), so the lane's draw is at 26
-  of 30 (`signoff run signoff/hse_lane.toml --only lock,design,bench,mutants`). Of the survivors,
-  `hse_mbist.sv:151` sets a fail flag that is already set and is equivalent; the bench run that
-  plants a stuck cell (`test=bist_fault`) passes with it. `hse_builder.sv:137` and `:143` (checksum
-  fold) and `hse_shift_bank.sv:180` have no test yet.
+  mutants were at 25 of 30 in r18. Three bench changes since then catch four more
+  (`signoff run signoff/hse_lane.toml --only lock,design,bench,mutants`, 29 of 30): `test=errors`
+  sends its cases a second time under egress backpressure (`hse_lane_out.sv:96`, a lane that still
+  owes the skip token of a recirculated pass sending its next pass on the recirculation bus); eight
+  ICMPv6 errors leave first-pass outer IPv4 headers whose sums make the 20-byte checksum fold carry
+  from chosen bits or not at all (`hse_builder.sv:137` and `:143`); and `test=bist_fault` plants its
+  stuck cell in all four macros of lane 5 (`hse_mbist.sv:151`, one macro's fail flag never set).
+  The survivor `hse_shift_bank.sv:180` sets the byte count of a beat that does not end its packet
+  to 0 instead of 64; by reading the RTL, that count reaches `out_bytes` and `rc_bytes` only on
+  segments that do not end a packet, where the interface leaves them undefined, so no test at the
+  ports can catch it (not proved by a tool).
 * The top has no route, GDS or whole sign-off run. r17 raised the north band to 52.92 um, moved the
   west block into the south band and put every clock pin of the lane row on a feed cell over its
   channel, and its global route fell to about 1,000 overflowing gcells after 25 rounds. r19 cut the
