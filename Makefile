@@ -98,9 +98,9 @@ handoff:
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/hse_lane.lef $(LANE_RESULTS)/hse_lane_slow.lib \
 	  $(LANE_RESULTS)/hse_lane_fast.lib $(LANE_RESULTS)/hse_lane_chains.json build/handoff/hse_lane/
 	cp $(LANE_OUT)/layout/final.v build/handoff/hse_lane/hse_lane.v
-	for corner in slow fast; do cp $(LANE_OUT)/parasitics/$$corner.spef build/handoff/hse_lane/hse_lane_$$corner.spef; done
+	for corner in SS FF TT; do cp $(LANE_OUT)/parasitics/$$corner.spef build/handoff/hse_lane/hse_lane_$$corner.spef; done
 	cp constraints/hse_lane/*.sdc build/handoff/hse_lane/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/hse_top_chains.json build/handoff/hse_top/
 	cp $(TOP_OUT)/layout/final.v build/handoff/hse_top/hse_top.v
-	for corner in slow fast; do cp $(TOP_OUT)/parasitics/$$corner.spef build/handoff/hse_top/hse_top_$$corner.spef; done
+	for corner in SS FF TT; do cp $(TOP_OUT)/parasitics/$$corner.spef build/handoff/hse_top/hse_top_$$corner.spef; done
 	cp constraints/hse_top/*.sdc build/handoff/hse_top/

@@ -56,7 +56,9 @@ def main():
 
     failed = False
     for corner in args.corners:
-        spefs = [top_dir / f"parasitics/{corner}.spef", lane_dir / f"parasitics/{corner}.spef"]
+        # signoff names its extracted parasitics by the corner's tag (SS, FF, TT)
+        tag = CORNERS[corner]
+        spefs = [top_dir / f"parasitics/{tag}.spef", lane_dir / f"parasitics/{tag}.spef"]
         for spef in spefs:
             if not spef.exists():
                 print(f"FAIL: missing {spef}")
