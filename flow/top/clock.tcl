@@ -191,8 +191,10 @@ proc free_site {x y} {
 proc trunk_cell {name x y input_net} {
   lassign [free_site $x $y] site_x site_y orient
   set inst [odb::dbInst_create $::block $::master $name]
-  $inst setLocation $site_x $site_y
+  # The orientation goes first: set after the location, a mirrored (MX) row's orientation moved the
+  # cell one row down, onto the site below (run r23).
   $inst setOrient $orient
+  $inst setLocation $site_x $site_y
   $inst setPlacementStatus FIRM
   foreach region [$::block getRegions] {
     set box [lindex [$region getBoundaries] 0]
