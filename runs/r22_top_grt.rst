@@ -97,9 +97,9 @@ The stage then stopped in the flow's legality check after global routing:
 
 The trunk cells of ``flow/top/clock.tcl`` are fixed (FIRM), so the legalizer does
 not move them, and the script only added a cost to a site near an earlier trunk
-cell and did not look at tap cells. The pairs sit on the same site (the lane feed
-over the centre channel and the trunk's north root at the centre, for example).
-The script now takes only a site that no earlier trunk cell and no fixed cell
-overlaps; tried alone on r22's placement, it put the ring root beside the tap
-cell and three cells asked for the same point on three different rows. The tree
-and global route are rerun from r22's placement in run r23.
+cell and did not look at tap cells. The script was changed to take only a site
+that no earlier trunk cell and no fixed cell overlaps; tried alone on r22's
+placement, that search put the ring root beside the tap cell and three cells that
+asked for the same point on three different rows. That was not the whole cause:
+run r23 found that the orientation, set after the location, moved each cell on a
+mirrored row one row down, onto a site that the search had not chosen.

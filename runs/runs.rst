@@ -234,3 +234,13 @@ Runs
      - not run
      - 240,974 um2 with the lanes, 39%
      - r22_top_grt.rst
+   * - r23
+     - hse_top
+     - tree and global route of r22's placement with the trunk-site search; global route ended without overflow, then the legality check stopped the stage on trunk cells moved one row down by their orientation
+     - -442.8 after the tree's repair
+     - -206.9 after the tree's repair
+     - not repaired
+     - none at the end (31 minutes)
+     - not run
+     - not read
+     - r23_top_grt.rst
