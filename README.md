@@ -22,10 +22,10 @@ and `mutants` fail with the figures below (`SIGNOFF FAIL`). With the mutants bro
 bench change, the same lane's whole run ends `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open:
 size, rtl, slack, clocks, electrical`, every miss on the pending list. The four-state reset, chain and
 shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
-the south band and clock feeds over the channels, and taken through its clock tree (r17, r19):
-global routing fell from 12,794 or more overflowing gcells (r15) to 554 after 10 rounds (r21), 527 of
-them on one net. The top has no route, GDS or whole sign-off
-run yet, and its timing is far from closed. The design is four to five times the planned size. The
+the south band and clock feeds over the channels, and taken through its clock tree: its global
+route, which overflowed in 12,794 or more gcells in r15, ends without overflow since the router may
+use M7 over the lanes (r22, r23). The top has no detailed route, GDS or whole sign-off run yet, and
+its timing is far from closed. The RTL is frozen (`doc/plan.rst`, RTL freeze). The design is four to five times the planned size. The
 open items are listed below and in `signoff/pending`.
 
 ## Targets against measured results
@@ -35,7 +35,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: -956.2 ps placed (TNS -307 ns) and -439.6 ps after the clock tree and its repair (TNS -174.9 ns, 3,668 endpoints), far outside 5% | r18, r19 |
+| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: -955.05 ps placed (TNS -308.2 ns) and -442.8 ps after the clock tree and its repair (TNS -206.9 ns, 4,179 endpoints), far outside 5% | r18, r22, r23 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top not read separately | r18 |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,359 | bench, `test=workload` |
@@ -48,7 +48,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 21.4% placed (r10, `scripts/check_slvt.py`) | r04, r10 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top grid M7-M9 | r18, r05 |
 | static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top not analysed | r18 |
-| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 with 81 lockups at placement | r18, r17, r19 |
+| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 with 81 lockups at placement | r18, r17, r19, r22 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
 | chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18); top not routed. March C- reports a planted fault at its macro and address through the TAP and the ring on the synthesized six-lane top, and in the bench, which plants it in all four macros of one lane (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
@@ -89,26 +89,25 @@ Open (figures in `signoff/pending` and `runs/`):
   to 0 instead of 64; by reading the RTL, that count reaches `out_bytes` and `rc_bytes` only on
   segments that do not end a packet, where the interface leaves them undefined, so no test at the
   ports can catch it (not proved by a tool).
-* The top has no route, GDS or whole sign-off run. r17 raised the north band to 52.92 um, moved the
-  west block into the south band and put every clock pin of the lane row on a feed cell over its
-  channel, and its global route fell to about 1,000 overflowing gcells after 25 rounds. r19 cut the
-  rows across the lane row back to the control-fence band; after 10 rounds its global route had 1,625
-  overflowing gcells, of which all but 38 were six nets: five buffered control nets that join the
-  fences of lanes 4 and 5 across lane 4, and one vertical net on a column without capacity over
-  lane 2. With such buffers kept out of the fences (r20) the count after 10 rounds fell to 1,189, all
-  but 16 on four nets: the buffers now stand in the bands but still drive the control registers of
-  lanes 4 and 5, and the shortest wire between the two channels crosses lane 4. Each lane's
-  control registers need inputs that reach only their own channel before the top can be routed.
-  The eviction script now gives each channel's loads of such a net a buffer of its own at the band
-  edge (r21). With it, run by hand from the tree stage on r21's placement, no net crosses a lane
-  horizontally, and 554 gcells overflowed after 10 rounds, 527 of them on one vertical net over
-  lane 2 that lies on a column without vertical capacity (r21, not yet through `flow/flow.mk`).
-* Top timing after the tree and its bounded setup repair: -439.6 ps, TNS -174.9 ns (r19), led by the
-  recirculation grant logic. The clock trunk puts the four inner taps' registers within 81 ps of
-  each other and the lane pins 320 to 500 ps ahead of them (r17), but the taps at the row's ends,
-  with few loads, come up to 350 ps late. Hold at the top is not repaired yet
-  (`HSE_HOLD_REPAIR = 0`). The top has been built with the lane views of the tree stage (r16), whose
-  LEF is the same as the routed lane's.
+* The top has no detailed route, GDS or whole sign-off run yet. r17 raised the north band to
+  52.92 um, moved the west block into the south band and put every clock pin of the lane row on a
+  feed cell over its channel; r19 to r21 kept the rows across the lane row to the control-fence band
+  and gave each channel's loads of a shared control net a buffer of their own, so no net crosses a
+  lane horizontally. Global routing still stopped with hundreds of overflowing gcells over the lanes
+  (554 after 10 rounds in r21). The cause (r22): the global router gave no M7 track over any lane
+  while M7 was the highest layer that it routes, and every M7 track there once M8 was added, so
+  every wire between the bands had to use a channel. With M8 given to the router at no capacity
+  (`flow/top/fastroute.tcl`) the top's global route ends without overflow (r22, r23). Both runs then
+  stopped in the flow's legality check on clock trunk cells that lay on each other, because
+  `flow/top/clock.tcl` set each cell's orientation after its location, which moved the cells of
+  mirrored rows one row down (r23); the order is fixed, and r24 repeats the tree and global route
+  from r22's placement.
+* Top timing after the tree and its bounded setup repair: -442.8 ps, TNS -206.9 ns, 4,179
+  endpoints (r23; -955.05 ps and TNS -308.2 ns placed, r22), led by the recirculation grant logic,
+  whose path from `recirc_dp_rst` to `u_recirc/rc_grant[1]` crosses the strip three times (wires of
+  about 650 um at 216 to 221 ps each at placement). That needs a register stage in the grant, an
+  RTL change whose reason is this report. Hold at the top is not repaired yet
+  (`HSE_HOLD_REPAIR = 0`). Since r22 the top is built on the routed lane's own views (r18).
 * The lane's detailed route needs about 40 GB (r18: 39.6 GB), most of the machine, so it runs alone.
 * The post-route ECO stage (`HSE_ECO=1`, `flow/scripts/eco.tcl` and `eco_route.tcl`) repaired the
   routed lane's timing but its detailed route needs more than the machine's 47 GB, so it is off.
