@@ -244,3 +244,13 @@ Runs
      - not run
      - not read
      - r23_top_grt.rst
+   * - r24
+     - hse_top
+     - tree and global route of r22's placement with the trunk cells' orientation set first; global route without overflow, legality check passed; detailed routing started
+     - -442.8 after the tree's repair; -797.6 at global route
+     - -208.4 after the tree's repair; -2,194.9 at global route
+     - not repaired (-633.0 at global route, a ring_clk path behind delay buffers)
+     - none at the end of round 18 (35.7 minutes)
+     - detailed routing started
+     - not read
+     - r24_top_route.rst

@@ -1,0 +1,25 @@
+Run r24: the tree and global route with the trunk cells in place, then detailed routing
+=======================================================================================
+
+Run r24 reran the tree and global routing of r22's placement with the
+orientation of the trunk cells set before their location (``flow/top/clock.tcl``),
+8 threads on cores 0 to 7 (``make -f flow/flow.mk top-grt``).
+
+* Tree and bounded setup repair: -442.8 ps, TNS -208.4 ns, 4,175 endpoints
+  (``4_1_cts.log``). ``check_placement -verbose`` on the tree stage's database
+  reports nothing.
+* Global route: 983 overflowing gcells after round 5, 38 after round 10, 8 after
+  round 15, and none at the end of round 18, in 35.7 minutes (3,497,591 um of
+  wire, 8.7% of the resources, nothing on M8). The stage passed its legality check
+  this time.
+* Timing with the global route's parasitics (``5_global_route.rpt``): setup WNS
+  -797.6 ps, TNS -2,194.9 ns, on the recirculation grant
+  (``u_recirc/rc_grant[2]`` to ``u_recirc/rc_grant[1]``). The worst hold path in
+  the report, -633.0 ps from ``u_tap/mode[1]`` to ``u_lane[0].port_ring_rst``, is
+  clocked on the ring side through a chain of 33 or more delay buffers
+  (``delaybuf_*_ring_clk``) that the tree builder put on ``ring_clk``, 1,185 ps at
+  the register. Hold is not repaired at the top (``HSE_HOLD_REPAIR = 0``,
+  ``SKIP_INCREMENTAL_REPAIR = 1``).
+
+Detailed routing (``make -f flow/flow.mk top-final top-chains``, 14 threads on
+cores 0 to 13) started from this database.
