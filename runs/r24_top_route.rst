@@ -23,3 +23,12 @@ orientation of the trunk cells set before their location (``flow/top/clock.tcl``
 
 Detailed routing (``make -f flow/flow.mk top-final top-chains``, 14 threads on
 cores 0 to 13) started from this database.
+
+.. image:: r24_top_grt.png
+   :width: 900
+
+Layout after global routing (``5_1_grt.odb`` drawn by ``scripts/layout_picture.py``
+from its DEF): the six lanes in the middle of the strip, the top's cells (dark)
+heaped at the centre of the north band (ingress, dispatch, broadcast,
+recirculation FIFO) and of the south band (egress merge), the west block beside
+lane 0 in the south band, and the supply straps over the whole die.
