@@ -193,10 +193,15 @@ top-grt: top-cts
 	  --result $(TOP_RESULTS)/5_1_grt.odb --inputs $(TOP_CONFIG) \
 	  --clean clean_route --targets do-5_1_grt --make $(TOP_ORFS)
 
+# The route stage alone takes its layers back to MAX_ROUTING_LAYER (see the script), so the hook is
+# given here with the stage's own inputs rather than in config.mk, which every stage hashes.
+TOP_ROUTE_SCRIPTS = $(HSE_ROOT)/flow/top/route_layers.tcl
+
 top-route: top-grt
 	$(HSE_STAGE) --hash $(TOP_STATE)/route.sha256 --after $(TOP_STATE)/grt.sha256 \
-	  --result $(TOP_RESULTS)/5_route.odb --inputs $(TOP_CONFIG) \
-	  --targets do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc --make $(TOP_ORFS)
+	  --result $(TOP_RESULTS)/5_route.odb --inputs $(TOP_CONFIG) $(TOP_ROUTE_SCRIPTS) \
+	  --targets do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  --make $(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(TOP_ROUTE_SCRIPTS)
 
 # Post-route ECO (HSE_ECO=1), as at the lane.
 TOP_ECO_VARIANT ?= eco

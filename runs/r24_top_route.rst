@@ -32,3 +32,27 @@ from its DEF): the six lanes in the middle of the strip, the top's cells (dark)
 heaped at the centre of the north band (ingress, dispatch, broadcast,
 recirculation FIFO) and of the south band (egress merge), the west block beside
 lane 0 in the south band, and the supply straps over the whole die.
+
+Detailed routing on M8
+----------------------
+
+The first pass of detailed routing ended after 30.8 minutes at 81,957
+violations (peak 32.5 GB), and its wire summary showed signal wire on M8:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 81957.
+   Total wire length on LAYER M7 = 141371 um.
+   Total wire length on LAYER M8 = 1385 um.
+        M7       1270      (up-vias)
+
+with Min Step (756), Metal Spacing (87) and Short violations on M8 among them.
+The detailed router takes its layers from the database, where
+``fastroute.tcl`` had set M8 as the highest signal layer for global routing.
+Global routing put nothing on M8 (no capacity), but the detailed router's own
+search used it. The run was stopped at the start of its second pass. The route
+stage now sets the layers back to M2 to M7 before detailed routing
+(``flow/top/route_layers.tcl`` as ``PRE_DETAIL_ROUTE_TCL``, given by
+``flow/flow.mk`` to the route stage alone, whose hash covers the script); on
+r24's global-route database the block's highest routing layer reads 8 before the
+script and 7 after it. Run r25 routes r24's global route again with it.

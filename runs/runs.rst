@@ -246,11 +246,21 @@ Runs
      - r23_top_grt.rst
    * - r24
      - hse_top
-     - tree and global route of r22's placement with the trunk cells' orientation set first; global route without overflow, legality check passed; detailed routing started
+     - tree and global route of r22's placement with the trunk cells' orientation set first; global route without overflow, legality check passed; detailed routing stopped after its first pass, which used M8
      - -442.8 after the tree's repair; -797.6 at global route
      - -208.4 after the tree's repair; -2,194.9 at global route
      - not repaired (-633.0 at global route, a ring_clk path behind delay buffers)
      - none at the end of round 18 (35.7 minutes)
-     - detailed routing started
+     - 81,957 after the first pass of detailed routing, with 1,385 um of wire on M8 (stopped)
+     - not read
+     - r24_top_route.rst
+   * - r25
+     - hse_top
+     - detailed routing of r24's global route on M2 to M7 (14 threads)
+     - as r24
+     - as r24
+     - not repaired
+     - as r24
+     - running when committed
      - not read
      - r24_top_route.rst
