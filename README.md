@@ -24,7 +24,7 @@ size, rtl, slack, clocks, electrical`, every miss on the pending list. The four-
 shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
 the south band and clock feeds over the channels, and taken through its clock tree: its global
 route, which overflowed in 12,794 or more gcells in r15, ends without overflow since the router may
-use M7 over the lanes (r22 to r24), and its detailed routing has started (r24). The top has no
+use M7 over the lanes (r22 to r24), and its detailed routing has started (r25). The top has no
 finished route, GDS or whole sign-off run yet, and its timing is far from closed (-797.6 ps with the
 global route's parasitics, r24). The RTL is frozen (`doc/plan.rst`, RTL freeze). The design is four to five times the planned size. The
 open items are listed below and in `signoff/pending`.
@@ -102,9 +102,12 @@ Open (figures in `signoff/pending` and `runs/`):
   stopped in the flow's legality check on clock trunk cells that lay on each other, because
   `flow/top/clock.tcl` set each cell's orientation after its location, which moved the cells of
   mirrored rows one row down (r23). With the order fixed, r24's tree and global route of r22's
-  placement pass the check (no overflow after 18 rounds), and its detailed routing started, at
-  49,447 violations at 80% of the first pass after 21 minutes and 28 GB (14 threads); it had not
-  ended when this state was committed.
+  placement pass the check (no overflow after 18 rounds). Its detailed routing ended its first pass
+  at 81,957 violations after 31 minutes (32.5 GB at 14 threads), with 1,385 um of signal wire on M8:
+  the detailed router takes its layers from the database, where the global-routing setting had made
+  M8 the highest signal layer. The route stage now sets M2 to M7 first
+  (`flow/top/route_layers.tcl`), and r25 routes r24's global route again; it had not ended when
+  this state was committed.
 * Top timing after the tree and its bounded setup repair: -442.8 ps, TNS -206.9 ns, 4,179
   endpoints (r23; -955.05 ps and TNS -308.2 ns placed, r22), led by the recirculation grant logic,
   whose path from `recirc_dp_rst` to `u_recirc/rc_grant[1]` crosses the strip three times (wires of
