@@ -162,8 +162,9 @@ with mutants and coverage, takes the lane through synthesis, scan stitching and 
 through synthesis, runs `signoff --early` on both, and holds the placed lane to the floorplan and
 scan targets (`scripts/check_floorplan.py`, `scripts/check_chains.py`). With `-j2` the testbench
 runs beside the lane's synthesis and placement, which are the two long parts. A clean clone with
-an empty HOME took 34 minutes on a machine shared with a top placement (commit 15920f6), and 32
-minutes on an otherwise idle one (commit 60b5d6f).
+an empty HOME took 34 minutes on a machine shared with a top placement (commit 15920f6), 32
+minutes on an otherwise idle one (commit 60b5d6f), and 31.5 minutes on seven cores beside a top
+run (commit 48f4a7f).
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
