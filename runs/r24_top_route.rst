@@ -56,3 +56,28 @@ stage now sets the layers back to M2 to M7 before detailed routing
 ``flow/flow.mk`` to the route stage alone, whose hash covers the script); on
 r24's global-route database the block's highest routing layer reads 8 before the
 script and 7 after it. Run r25 routes r24's global route again with it.
+
+Run r25: detailed routing on M2 to M7
+-------------------------------------
+
+r25 (``make -f flow/flow.mk top-final top-chains``, 14 threads on cores 0 to 13,
+beside a CI run on four cores) kept r24's global route by its stage hash and
+reran only the route stage. Its first pass ended after 34.7 minutes (peak
+32.3 GB) with no wire on M8:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 80116.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1142      0    710      0    366      0    123      0
+   EOL                  0   3834      0   1363      0    966      0     84      0     12      0      7
+   Metal Spacing       88   1892      0   4100      0   1859      0    322      0    134      0     28
+   Recheck             45   9242      0   6372      0   2828      0   1084      0    386      0     53
+   Short                0   8070    383   2665     62   2512    123    583    102    958     41     95
+   eolKeepOut           0  17706      0   4566      0   4682      0    450      0     52      0     25
+   Total wire length = 3184795 um.
+   Total wire length on LAYER M8 = 0 um.
+
+Most violations are on M2 to M4. Where they lie was not read: the router writes
+its first violation report after its fifth pass. The second pass was running
+when this record was committed; the route had not ended.

@@ -256,11 +256,11 @@ Runs
      - r24_top_route.rst
    * - r25
      - hse_top
-     - detailed routing of r24's global route on M2 to M7 (14 threads)
+     - detailed routing of r24's global route on M2 to M7 (14 threads); not finished when committed
      - as r24
      - as r24
      - not repaired
      - as r24
-     - running when committed
+     - 80,116 after the first pass (34.7 minutes, nothing on M8)
      - not read
      - r24_top_route.rst

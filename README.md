@@ -106,8 +106,9 @@ Open (figures in `signoff/pending` and `runs/`):
   at 81,957 violations after 31 minutes (32.5 GB at 14 threads), with 1,385 um of signal wire on M8:
   the detailed router takes its layers from the database, where the global-routing setting had made
   M8 the highest signal layer. The route stage now sets M2 to M7 first
-  (`flow/top/route_layers.tcl`), and r25 routes r24's global route again; it had not ended when
-  this state was committed.
+  (`flow/top/route_layers.tcl`), and r25 routes r24's global route again: its first pass ended at
+  80,116 violations with nothing on M8 (34.7 minutes), mostly on M2 to M4, and the route had not
+  ended when this state was committed.
 * Top timing after the tree and its bounded setup repair: -442.8 ps, TNS -206.9 ns, 4,179
   endpoints (r23; -955.05 ps and TNS -308.2 ns placed, r22), led by the recirculation grant logic,
   whose path from `recirc_dp_rst` to `u_recirc/rc_grant[1]` crosses the strip three times (wires of
@@ -163,8 +164,9 @@ through synthesis, runs `signoff --early` on both, and holds the placed lane to 
 scan targets (`scripts/check_floorplan.py`, `scripts/check_chains.py`). With `-j2` the testbench
 runs beside the lane's synthesis and placement, which are the two long parts. A clean clone with
 an empty HOME took 34 minutes on a machine shared with a top placement (commit 15920f6), 32
-minutes on an otherwise idle one (commit 60b5d6f), and 31.5 minutes on seven cores beside a top
-run (commit 48f4a7f).
+minutes on an otherwise idle one (commit 60b5d6f), 31.5 minutes on seven cores beside a top
+run (commit 48f4a7f), and 35.6 minutes on four cores beside the top's detailed routing (commit
+2d12f15).
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
