@@ -79,5 +79,6 @@ reran only the route stage. Its first pass ended after 34.7 minutes (peak
    Total wire length on LAYER M8 = 0 um.
 
 Most violations are on M2 to M4. Where they lie was not read: the router writes
-its first violation report after its fifth pass. The second pass was running
+its first violation report after its fifth pass. The second pass ended at 18,379
+violations after a further 35 minutes (peak 32.5 GB). The third pass was running
 when this record was committed; the route had not ended.

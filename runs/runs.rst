@@ -261,6 +261,6 @@ Runs
      - as r24
      - not repaired
      - as r24
-     - 80,116 after the first pass (34.7 minutes, nothing on M8)
+     - 80,116 after the first pass (34.7 minutes, nothing on M8), 18,379 after the second
      - not read
      - r24_top_route.rst

@@ -107,8 +107,8 @@ Open (figures in `signoff/pending` and `runs/`):
   the detailed router takes its layers from the database, where the global-routing setting had made
   M8 the highest signal layer. The route stage now sets M2 to M7 first
   (`flow/top/route_layers.tcl`), and r25 routes r24's global route again: its first pass ended at
-  80,116 violations with nothing on M8 (34.7 minutes), mostly on M2 to M4, and the route had not
-  ended when this state was committed.
+  80,116 violations with nothing on M8 (34.7 minutes), mostly on M2 to M4, its second at 18,379,
+  and the route had not ended when this state was committed.
 * Top timing after the tree and its bounded setup repair: -442.8 ps, TNS -206.9 ns, 4,179
   endpoints (r23; -955.05 ps and TNS -308.2 ns placed, r22), led by the recirculation grant logic,
   whose path from `recirc_dp_rst` to `u_recirc/rc_grant[1]` crosses the strip three times (wires of
