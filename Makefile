@@ -2,9 +2,9 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 HSE_CORES ?= 8
 
-.PHONY: ci model cases cases-check bench place early floorplan-check
+.PHONY: ci model cases cases-check formal bench place early floorplan-check
 
-ci: model cases-check bench place early floorplan-check
+ci: model cases-check formal bench place early floorplan-check
 
 # MODEL AND CASES
 model:
@@ -15,6 +15,10 @@ cases:
 
 cases-check:
 	$(PYTHON) model/make_cases.py --check
+
+# PROOFS
+formal:
+	yosys -q -s formal/recirc_grant.ys
 
 # FUNCTION
 bench:

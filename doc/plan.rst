@@ -970,3 +970,14 @@ failing test, and its commit names it.
   (bench, ``test=shrink``).
 * An IPv4-to-IPv6 ICMP error whose embedded header with options ends past byte 96
   is dropped, where RFC 7915 would translate it.
+
+Changes after the freeze:
+
+* ``hse_recirc`` keeps its own register for the OR of the lane grants
+  (``granting``), which the credit count reads, instead of the OR of the grant
+  registers. Reason: the top's worst path after global routing in run r24
+  (-797.6 ps) runs from ``u_recirc/rc_grant[2]``, placed in the south band with
+  the other grant registers (y of 18 to 66 um), through the credit count in the
+  north band (y of about 386 um) and back to ``u_recirc/rc_grant[1]``. The grants to the lanes are unchanged cycle for cycle:
+  ``make formal`` proves by induction that ``granting`` equals the OR of the
+  grants and the owner names a lane in every reachable state.

@@ -277,16 +277,16 @@ module hse_recirc
   // A grant in cycle t brings at most one segment to the lane output in t+2 (the lane registers the grant),
   // which reaches the FIFO in t+5 through the register of its side and the centre register. The credit
   // counts the FIFO after this cycle and every grant of the last five cycles, so no segment can find the
-  // FIFO full.
+  // FIFO full. The credit loop keeps its own copy of the OR of the grants (granting), because the grant
+  // registers are placed at the lanes, across the strip from the FIFO count.
   logic       owned;
-  logic       granting;
+  logic       granting;                // some lane holds a grant
   logic [3:0] granted;                 // grants of the four cycles before
   logic       credit;
   logic [2:0] owner;
   logic [2:0] next_owner;
   logic       requester;
 
-  assign granting = |rc_grant;
   assign credit = (count_next + COUNT_BITS'(granting) + COUNT_BITS'(granted[0]) + COUNT_BITS'(granted[1])
                    + COUNT_BITS'(granted[2]) + COUNT_BITS'(granted[3]) + COUNT_BITS'(1)) <= COUNT_BITS'(DEPTH);
 
@@ -310,24 +310,29 @@ module hse_recirc
     if (rst) begin
       owned <= 1'b0;
       owner <= 3'(LANES - 1);
+      granting <= 1'b0;
       rc_grant <= '0;
       granted <= '0;
     end else begin
       granted <= {granted[2:0], granting};
       if (owned && pass_end) begin
         owned <= 1'b0;
+        granting <= 1'b0;
         rc_grant <= '0;
       end else if (owned) begin
+        granting <= credit;
         for (int l = 0; l < LANES; l++) begin
           rc_grant[l] <= credit && owner == 3'(l);
         end
       end else if (!granting && requester) begin
         owned <= 1'b1;
         owner <= next_owner;
+        granting <= credit;
         for (int l = 0; l < LANES; l++) begin
           rc_grant[l] <= credit && next_owner == 3'(l);
         end
       end else begin
+        granting <= 1'b0;
         rc_grant <= '0;
       end
     end
