@@ -114,6 +114,30 @@ for {set k 0} {$k < [llength $lanes]} {incr k} {
 }
 utl::info FLW 966 "Restored $restored rows in the channels for the clock trees."
 
+# Each restored row gets a tap cell at its west end, as every other row has, so that the wells of the
+# cells placed there are tied. Without them the sign-off LVS of run r26 found 93 untied n-wells.
+set tap_master {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL_* [[$inst getMaster] getName]]} {
+    set tap_master [$inst getMaster]
+    break
+  }
+}
+if {$tap_master eq {}} {
+  utl::error FLW 969 "No tap cell in the block to copy."
+}
+foreach row [$block getRows] {
+  if {![string match channel_* [$row getName]]} {
+    continue
+  }
+  set box [$row getBBox]
+  set tap [odb::dbInst_create $block $tap_master tap_[$row getName]]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [$box xMin] [$box yMin]
+  $tap setPlacementStatus FIRM
+}
+global_connect
+
 # PLACEMENT OF TRUNK CELLS
 # Trunk cells are fixed on the nearest free row site, so the legalizer works round them and the
 # empty regions of the channels do not push them out. A site is free when no trunk cell placed

@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_X = $(HSE_LANE_HALO)
 export MACRO_ROWS_HALO_Y = $(HSE_LANE_HALO)
 export TAPCELL_TCL = $(HSE_FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL = $(HSE_FLOW_DIR)/top/pdn.tcl
+export POST_PDN_TCL = $(HSE_FLOW_DIR)/top/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Global routing gets M8 at no capacity, so that M7 over the lanes keeps its tracks (see the script).
@@ -89,16 +90,16 @@ export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
 export HSE_SETUP_REPAIR_ARGS = -max_iterations 800
-# Hold is not repaired at the top until its tree is rebuilt. On r11's tree the lane pins and the top's
-# flops differ by up to 890 ps, 14,384 endpoints missed hold by up to 507 ps, and the repair still
-# stood at -371 ps (scan_lockup_61) and -259 ns after 9,100 moves in 27 minutes.
-export HSE_HOLD_REPAIR = 0
+# Hold repair after the tree. On r11's tree it stood at -371 ps and -259 ns after 9,100 moves in 27
+# minutes; on r24's tree, tried by hand, it took 10,107 endpoints from -698.9 ps (TNS -257.0 ns) to
+# -198.7 ps (TNS -22.9 ns) with 10,586 buffers in 5 minutes.
+export HSE_HOLD_REPAIR = 1
 # The repair's buffers that land in the channel rows restored for the tree are moved to the bands.
 export HSE_POST_REPAIR_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 
 # GLOBAL ROUTE
-# The repair after global routing would repair hold as well, which does not converge on the present
-# tree (see HSE_HOLD_REPAIR), so the top goes from its tree to detailed routing unrepaired.
+# The repair after global routing, which takes setup and hold over the whole top together, has not
+# been tried on this tree, so the top goes from the tree's repair to detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH

@@ -33,6 +33,55 @@ set column_offset [bump_strap_offset [expr {[$die xMin] / double($micron)}] [exp
 set row_offset [bump_strap_offset [expr {[$die yMin] / double($micron)}] [expr {[$die yMax] / double($micron)}] \
   [expr {[$core yMin] / double($micron)}] $bump_pitch $pad $strap $strap_pitch]
 
+# CHANNEL RAILS
+# The channels lost their rows before placement (lanes.tcl), and the clock tree gets them back
+# (clock.tcl), so rows that exist only now give pdngen the rails for the cells placed there later.
+# Without them every cell in the channels had no supply in run r26. The rows are removed again after
+# pdngen (pdn_post.tcl).
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hse_lane"} {
+    lappend lanes [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set halo [expr {round($::env(HSE_LANE_HALO) * $micron)}]
+set gap [expr {[[[lindex $lanes 1 1] getBBox] xMin] - [[[lindex $lanes 0 1] getBBox] xMax]}]
+set spans [dict create]
+set orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set orients [$box yMin] [$row getOrient]
+}
+
+set rail_rows 0
+for {set k 0} {$k < [llength $lanes]} {incr k} {
+  set east_box [[lindex $lanes $k 1] getBBox]
+  set west_edge [expr {[$east_box xMin] - $gap}]
+  set left [expr {[$core xMin] + ($west_edge + $halo - [$core xMin] + $site_width - 1) / $site_width * $site_width}]
+  set sites [expr {([$east_box xMin] - $halo - $left) / $site_width}]
+  for {set y [$east_box yMin]} {$y + $row_height <= [$east_box yMax] && $sites > 0} {incr y $row_height} {
+    if {![dict exists $orients $y]} {
+      continue
+    }
+    set free 1
+    foreach span [dict get $spans $y] {
+      if {[lindex $span 1] > $left && [lindex $span 0] < $left + $sites * $site_width} {
+        set free 0
+      }
+    }
+    if {$free} {
+      odb::dbRow_create $block rail_channel_${k}_$y $site $left $y [dict get $orients $y] HORIZONTAL $sites $site_width
+      incr rail_rows
+    }
+  }
+}
+utl::info FLW 940 "Added $rail_rows rows in the channels for their rails."
+
 # CORE GRID
 # Signals own M1 to M7. M8 and M9 carry supply only.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
