@@ -61,7 +61,8 @@ def read_config(path):
     for line in open(path):
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            value = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref.group(1), ref.group(0)), match.group(2))
+            settings[match.group(1)] = value
     return settings
 
 
@@ -398,11 +399,16 @@ def output_ports(net, enables, depth=0):
     return found
 
 
-def check_scan(report, block, chains):
+def check_scan_flops(report, block):
     plain = [i.getName() for i in block.getInsts()
              if re.match(r"DFFHQN?x", i.getMaster().getName()) and not re.match(r"u_tap[./]", i.getName())]
     report.check(not plain, "scan flops", "every flop outside the TAP is a scan flop" if not plain
                  else f"{len(plain)} plain flops, first {plain[:3]}")
+
+
+# The trace stops at a macro, so it serves the lane alone. The top's chains run through the lanes
+# and are traced by check_chains.py with the lane's chain file.
+def check_scan(report, block, chains):
     flops = [i for i in block.getInsts() if is_scan_flop(i)]
     inputs = [block.findBTerm(f"scan_in[{index}]") for index in range(chains)]
     stitched = [b for b in inputs if b is not None and b.getNet() is not None and loads(b.getNet())]
@@ -474,11 +480,14 @@ def main():
         check_west_block(report, block)
         check_lane_supplies(report, block)
         check_pins(report, block, TOP["pins"], centre_span(block))
-        chains = TOP["chains"]
     check_keepouts(report, block, halo_x, halo_y)
     check_slvt(report, block)
     check_layers(report, block, settings, limits)
-    check_scan(report, block, chains)
+    check_scan_flops(report, block)
+    if args.level == "lane":
+        check_scan(report, block, chains)
+    else:
+        report.note("chains", f"{TOP['chains']} chains through the lanes, traced by check_chains.py")
 
     print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} checks failed")
     return 1 if report.failures else 0

@@ -49,9 +49,10 @@ name = "trst_n"
 input_ns = [0.0, 2.0]
 
 # SCAN
-# The lanes' scan_in pins are tied low in the RTL and rewired to the chains with the top's ports.
+# The lanes' scan_in pins are tied low in the RTL and rewired to the chains with the top's ports. The
+# ports key takes only the top's own ports, so those lane pins stay among the compared points.
 [[inserted]]
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "The RTL declares the scan ports with scan_out tied low. The flow swaps in scan flops at the floorplan and stitches the chains through the lanes, with lockup latches, after global placement."
