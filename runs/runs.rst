@@ -264,3 +264,24 @@ Runs
      - 80,116 after the first pass (34.7 minutes, nothing on M8), 18,379 after the second
      - not read
      - r24_top_route.rst
+   * - r26
+     - hse_top
+     - detailed routing of r24's global route on M2 to M7 (14 threads, 14 passes, 1 h 46 min), fill, GDS; the final report stopped on unpowered channel cells (PSM-0069); sign-off run
+     - -1,294.5 at SS in func and bist (sign-off)
+     - -2,916.5 at SS over 11,153 endpoints (sign-off)
+     - not repaired: -313 in shift, -178 at FF in func (sign-off)
+     - as r24
+     - 0 after detailed routing; sign-off drc in r26_top_route.rst
+     - 240,279 um2, 38% (final report)
+     - r26_top_route.rst
+   * - r27
+     - hse_top
+     - r26's fixes (channel rails and taps), hold repair after the tree, the grant register of hse_recirc; placement, tree stage running when committed
+     - -845.89 placed
+     - -158.6 placed
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - r26_top_route.rst
+

@@ -16,18 +16,17 @@ March C- BIST on all macros (24 at six lanes). The levels are `hse_lane` (harden
 
 **Status: not signed off.** RTL, testbench, model, constraints, scan stitching and the flow stages
 to GDS are in place at both levels. The lane of the current flow has been routed with no violation,
-finished to GDS with its views and run through `signoff` whole (r18): DRC, LVS, IR drop,
-equivalence, gate simulation and the bench pass, and `slack`, `electrical`, `clocks`, `rtl`, `size`
-and `mutants` fail with the figures below (`SIGNOFF FAIL`). With the mutants brought to the bar by a
-bench change, the same lane's whole run ends `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open:
-size, rtl, slack, clocks, electrical`, every miss on the pending list. The four-state reset, chain and
-shift-drop checks pass on that lane. The top has been placed on a taller strip with its west block in
-the south band and clock feeds over the channels, and taken through its clock tree: its global
-route, which overflowed in 12,794 or more gcells in r15, ends without overflow since the router may
-use M7 over the lanes (r22 to r24), and its detailed routing has started (r25). The top has no
-finished route, GDS or whole sign-off run yet, and its timing is far from closed (-797.6 ps with the
-global route's parasitics, r24). The RTL is frozen (`doc/plan.rst`, RTL freeze). The design is four to five times the planned size. The
-open items are listed below and in `signoff/pending`.
+finished to GDS with its views and run through `signoff` whole (r18): with the mutants brought to
+the bar by later bench changes it ends `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open:
+size, rtl, slack, clocks, electrical`. The top has now been routed without a routing violation and
+written to GDS (r26), and its chain, BIST and four-state simulations pass on its final netlist. Its
+whole sign-off run was stopped by the machine's out-of-memory killer after 20 checks, and the rest
+were run with `--only` on the same database (r26): the top misses timing by far (setup -1.29 ns at
+SS), and the cells in its channels have no supply rails or tap cells, since the power grid was built
+before the tree stage gave the channels their rows back. Run r27 adds both and repairs hold after
+the tree; it had not finished its tree stage when this state was committed. The RTL is frozen
+(`doc/plan.rst`, RTL freeze), with one later change, argued there. The design is four to five
+times the planned size. The open items are listed below and in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -36,24 +35,24 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: -955.05 ps placed (TNS -308.2 ns) and -442.8 ps after the clock tree and its repair (TNS -206.9 ns, 4,179 endpoints), far outside 5% | r18, r22, r23 |
-| ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top not read separately | r18 |
+| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top sign-off after routing: setup -1.2945 ns in func and bist (11,153 of 43,394 endpoints, `recirc_dp_rst` to `u_recirc/rc_grant[1]`), egress outputs -0.291 ns, hold -0.313 ns in shift and -0.178 ns at FF in func, with hold not repaired at the top; placed -845.89 ps with the grant register of r27 | r18, r26, r27 |
+| ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,359 | bench, `test=workload` |
 | shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,357 (missed by 2%) | bench, `test=shrink` |
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 19 of 20 in control; lane: 29 of 30, 20 of 20 in control (25 of 30 in r18, before the bench runs added since) | bench, r18 |
 | coverage | 90% of lines and branches | 99.32% lines, 98.67% branches | bench |
-| lane utilization | 54% | 54.0% | r02 |
+| lane utilization | 54% | 54.0% placed (r02); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
-| SLVT share | at most 28% of cells | lane 17.1% (r04), top 21.4% placed (r10, `scripts/check_slvt.py`) | r04, r10 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top grid M7-M9 | r18, r05 |
-| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top not analysed | r18 |
-| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 with 81 lockups at placement | r18, r17, r19, r22 |
+| SLVT share | at most 28% of cells | lane 17.1% (r04), top 16.0% in its final netlist (`scripts/check_slvt.py`) | r04, r26 |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r26 |
+| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top: the shift analysis stops on unconnected cells in the channels (PSM-0069) | r18, r26 |
+| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 flops with 81 lockups, chain file agrees with the routed database (`scripts/check_chains.py`) | r18, r26 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
-| chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18); top not routed. March C- reports a planted fault at its macro and address through the TAP and the ring on the synthesized six-lane top, and in the bench, which plants it in all four macros of one lane (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
-| four-state reset simulation | no control output unknown after reset | passes on the lane's final netlist (r18); top not routed | `scripts/reset_sim.py` |
+| chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18) and all 8 chains of the top's (r26). March C- on all 24 macros reports a planted fault at its macro and address through the TAP and the ring on the top's final netlist (r26), and in the bench, which plants it in all four macros of one lane (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
+| four-state reset simulation | no control output unknown after reset | passes on the lane's final netlist (r18) and on the top's (r26) | `scripts/reset_sim.py` |
 | DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit) | r18 |
 
 ## What is closed and what is open
@@ -90,36 +89,38 @@ Open (figures in `signoff/pending` and `runs/`):
   to 0 instead of 64; by reading the RTL, that count reaches `out_bytes` and `rc_bytes` only on
   segments that do not end a packet, where the interface leaves them undefined, so no test at the
   ports can catch it (not proved by a tool).
-* The top has no detailed route, GDS or whole sign-off run yet. r17 raised the north band to
-  52.92 um, moved the west block into the south band and put every clock pin of the lane row on a
-  feed cell over its channel; r19 to r21 kept the rows across the lane row to the control-fence band
-  and gave each channel's loads of a shared control net a buffer of their own, so no net crosses a
-  lane horizontally. Global routing still stopped with hundreds of overflowing gcells over the lanes
-  (554 after 10 rounds in r21). The cause (r22): the global router gave no M7 track over any lane
-  while M7 was the highest layer that it routes, and every M7 track there once M8 was added, so
-  every wire between the bands had to use a channel. With M8 given to the router at no capacity
-  (`flow/top/fastroute.tcl`) the top's global route ends without overflow (r22, r23). Both runs then
-  stopped in the flow's legality check on clock trunk cells that lay on each other, because
-  `flow/top/clock.tcl` set each cell's orientation after its location, which moved the cells of
-  mirrored rows one row down (r23). With the order fixed, r24's tree and global route of r22's
-  placement pass the check (no overflow after 18 rounds). Its detailed routing ended its first pass
-  at 81,957 violations after 31 minutes (32.5 GB at 14 threads), with 1,385 um of signal wire on M8:
-  the detailed router takes its layers from the database, where the global-routing setting had made
-  M8 the highest signal layer. The route stage now sets M2 to M7 first
-  (`flow/top/route_layers.tcl`), and r25 routes r24's global route again: its first pass ended at
-  80,116 violations with nothing on M8 (34.7 minutes), mostly on M2 to M4, its second at 18,379,
-  and the route had not ended when this state was committed.
-* Top timing after the tree and its bounded setup repair: -442.8 ps, TNS -206.9 ns, 4,179
-  endpoints (r23; -955.05 ps and TNS -308.2 ns placed, r22), led by the recirculation grant logic,
-  whose path from `recirc_dp_rst` to `u_recirc/rc_grant[1]` crosses the strip three times (wires of
-  about 650 um at 216 to 221 ps each at placement). That needs a register stage in the grant, an
-  RTL change whose reason is this report. Hold at the top is not repaired yet
-  (`HSE_HOLD_REPAIR = 0`). Since r22 the top is built on the routed lane's own views (r18).
+* The top's first routed database (r26, r24's tree and global route) has no routing violation
+  after 14 passes of detailed routing (1 h 46 min at 14 threads, 33.7 GB), and GDS. The channels
+  between the lanes lose their rows before placement and get them back at the tree stage for the
+  clock feeds, but the power grid had been built before that, so those rows had no M1 and M2 rails
+  and no tap cells. Every cell in a channel is therefore cut off from its supplies: the flow's final
+  report stopped on it (PSM-0069), and sign-off fails `grid`, `lvs` and `placement` and the top's
+  shift-drop analysis stops on it. Run r27 builds the rails with the grid (rows added for pdngen
+  and removed after, `flow/top/pdn.tcl` and `pdn_post.tcl`) and puts a tap cell in each restored
+  row (`flow/top/clock.tcl`). r26's whole sign-off run was stopped by the out-of-memory killer
+  (the `signoff` process at 14.9 GB beside a CI run and a tree stage) after 22 checks had
+  reported; the remaining checks were run with `--only` on the same database (`runs/r26_top_route.rst`).
+* Top timing after routing (r26, sign-off): setup -1.2945 ns at SS in func and bist over 11,153
+  endpoints, led by `recirc_dp_rst` into the recirculation grant registers, 13,503 pins over the
+  slew limit (the repair after global routing is off at the top), hold -0.313 ns in shift and
+  -0.178 ns at FF in func over about 3,000 endpoints (hold was not repaired at the top). The flat
+  analysis across both levels' netlists and parasitics (`scripts/flat_timing.py`, func) gives
+  setup -1,323.8 ps and hold -1,017.7 ps at the slow corner and -1,000.3 ps and -695.3 ps at the
+  fast one, led by the egress outputs and by `u_egress_merge/slot_valid`; its hold figure is far
+  below sign-off's, and why was not analysed. With the grant register of `hse_recirc`
+  (`doc/plan.rst`, changes after the freeze) and the channel rails, r27 was placed at -845.89 ps
+  (r22: -955.05 ps), and `u_recirc/granting` now leads, because the grant's inputs come from both
+  bands. Hold repair after the tree is on from r27; tried by hand on r24's tree it took 10,107
+  endpoints from -698.9 ps to -198.7 ps with 10,586 buffers.
+* The top's `equiv` check cannot leave out the lanes' `scan_in` pins, which the top's stitching
+  rewires: `[[inserted]]` takes only the top's own ports (a pending row marked `tool:`), so 72 of
+  5,748 lane inputs differ while outputs, registers, clocks and resets equal the synthesized
+  netlist. `scripts/check_chains.py` stands in for those pins. The top's `rtl` check finds 708
+  outputs and 1,436 registers different through 39 RTL registers that synthesis merged or renamed,
+  as at the lane.
 * The lane's detailed route needs about 40 GB (r18: 39.6 GB), most of the machine, so it runs alone.
 * The post-route ECO stage (`HSE_ECO=1`, `flow/scripts/eco.tcl` and `eco_route.tcl`) repaired the
   routed lane's timing but its detailed route needs more than the machine's 47 GB, so it is off.
-* Flat timing, the top's shift-mode drop and the top's chain, BIST and four-state simulations wait
-  for the routed top.
 * Size. The lane synthesizes to 104,260 cells against 24,000 planned, the top to 86,290 against
   18,000. The front carries the beat and its look-ahead segment through five register stages, and
   the egress merge and recirculation FIFO hold full beats with their metadata.
@@ -137,16 +138,21 @@ Open (figures in `signoff/pending` and `runs/`):
   RFC 7915 would translate it.
 * The lanes are named `u_lane[0].u_lane` .. by the generate loop, not `u_lane_0` ..
 * Mutant survivors of the current draw (`signoff run signoff/hse_top.toml --only mutants`):
-  `hse_egress_merge.sv:409` (the write enable of `used[4]` stuck on; it shows only after a core
-  reset of one cycle, below the specified minimum, since `out_ready` is cleared in the first reset
-  cycle), `hse_lane_out.sv:246` (`in_rc_room` of lane 4 high during `dp_rst`; only a waiting
-  recirculated head reads it, and none can exist then), `hse_shift_bank.sv:232` (`pass_recirc`
-  stuck at 1; it reaches the record only when the record is written after the first beat, which was
-  not analysed), `hse_ring_node.sv:235` (the counter snapshot taken every cycle; by reading the bench, every
-  counter read follows a drain, so a later snapshot reads the same values) and `hse_parser.sv:588`
-  (bit 1 of the next beat index stuck at 1; indices of 4 and up are only compared against 3 and 4,
-  so it shows only when a beat without a start reaches the parser first after a reset). None has a
-  test yet; the analyses are by reading the RTL and the bench, not by a run.
+  `hse_egress_merge.sv:409` (the write enable of `used[4]` stuck on; it acts only in a reset
+  cycle, and `out_ready` is cleared at the first reset edge, so it shows only after a core reset of
+  one cycle, far below the specified minimum), `hse_lane_out.sv:246` (`in_rc_room` of lane 4 high
+  during `dp_rst`; the dispatcher reads it only beside a waiting recirculated head, and
+  `head_valid` is 0 in the first cycle after the shared reset), `hse_shift_bank.sv:232`
+  (`pass_recirc` stuck at 1; it is read only when a pass record is written in the wait mode,
+  which needs a shrink of 32 bytes or more or a beat without its look-ahead segment, and the front
+  delivers neither: the largest shrink is 20 bytes, and coverage shows the wait-mode lines never
+  reached, so that logic is dead for this front), `hse_ring_node.sv:235` (the counter sample taken
+  in every cycle of the busy time instead of once; a probe saw snapshots one or two packets
+  higher, which the interface allows, since it does not say where in the busy time the sample is
+  taken) and `hse_parser.sv:588` (bit 1 of the next beat index stuck at 1; only an index of 0
+  would change, and the ingress marks the first segment after its reset as a packet start). No
+  test can catch these with legal stimulus by this reading of the RTL, which no tool has proved.
+  A bound on the snapshot's sample point in `doc/interface.rst` would make the fourth testable.
 
 ## Using the repository
 
