@@ -167,3 +167,27 @@ block in the south band beside lane 0. At this width the routing covers the whol
 
 Not checked in this run: the top's setup and hold after routing were read only
 through the sign-off run above; no ECO was tried.
+
+Run r27: channel rails and taps, the grant register, hold repair
+---------------------------------------------------------------
+
+r27 (``make -f flow/flow.mk top-final top-chains``, 4 threads) builds the top from
+synthesis with the fixes above, the grant register of ``hse_recirc`` and hold repair
+after the tree. Its grid stage added and removed the 6,240 channel rows
+(``FLW-0940``, ``FLW-0942``), and placement ended at -845.89 ps, TNS -158.6 ns
+(``3_detailed_place.rpt``; r22: -955.05 ps). The tree stage was stopped once to add
+the tap cells and started again from r27's placement. Timing read by hand on r27's
+placement (``report_checks`` with the placement's parasitics) shows what leads now:
+
+* -580.5 ps into ``u_recirc/granting`` from lane 0's request register
+  ``u_lane[0].port_rc_req``: about 375 ps of repeated wire from lane 0 to the centre,
+  the round-robin request logic, and 350 ps more on one repeater to the register in
+  the north band (y = 402.6 um).
+* -692.8 ps into ``u_recirc/rc_grant[1]`` from ``recirc_dp_rst`` (north band,
+  y = 375.6 um), the synchronous reset of the grant registers, which lay in the south
+  band in r24's placement.
+
+Both cross the strip from band to band in one cycle, so the grant decision itself
+needs a register stage for the lanes' requests (a change of the recirculation timing
+that the specification must take first); neither is a sizing problem. r27 had not
+finished its tree stage when this record was committed.

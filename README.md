@@ -164,15 +164,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j2 ci
 
-It checks the model and the committed case files, runs `signoff` on the design and the testbench
+It checks the model and the committed case files, proves the grant invariant of `hse_recirc`
+(`formal/`), runs `signoff` on the design and the testbench
 with mutants and coverage, takes the lane through synthesis, scan stitching and placement and the top
 through synthesis, runs `signoff --early` on both, and holds the placed lane to the floorplan and
 scan targets (`scripts/check_floorplan.py`, `scripts/check_chains.py`). With `-j2` the testbench
 runs beside the lane's synthesis and placement, which are the two long parts. A clean clone with
 an empty HOME took 34 minutes on a machine shared with a top placement (commit 15920f6), 32
 minutes on an otherwise idle one (commit 60b5d6f), 31.5 minutes on seven cores beside a top
-run (commit 48f4a7f), and 35.6 minutes on four cores beside the top's detailed routing (commit
-2d12f15).
+run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routing (commit
+2d12f15), and 44.9 minutes on three cores beside a sign-off run of the top and a tree stage
+(commit ecd0644).
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
