@@ -189,5 +189,24 @@ placement (``report_checks`` with the placement's parasitics) shows what leads n
 
 Both cross the strip from band to band in one cycle, so the grant decision itself
 needs a register stage for the lanes' requests (a change of the recirculation timing
-that the specification must take first); neither is a sizing problem. r27 had not
-finished its tree stage when this record was committed.
+that the specification must take first); neither is a sizing problem.
+
+The tree stage (39.8 minutes at 4 threads) then gave:
+
+.. code-block:: text
+
+   repair_timing ... -setup -max_iterations 800      (1,660 s)
+       final | ... | -514.773 | -36157.7 | -72577.1 | 1769 | u_recirc/granting$_SDFF_PP0_/D
+   [INFO RSZ-0046] Found 10256 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 14294 hold buffers.
+       final | 6 | 14294 | 0 | +0.4% | -350.139 | -117833.031 | u_ring_node/stat_copy[50]$_SDFFE_PP0P_/D
+   cts final report_wns   wns max -1050.96
+   cts final report_tns   tns max -1169206.88
+
+Setup stood at -514.8 ps after its repair and at -1,051.0 ps in the stage's final
+report, after the hold repair, the move of repair buffers out of the channels and
+legalization, and which paths lost it was not analysed. Hold repair is off again
+(``HSE_HOLD_REPAIR = 0``). The channel fix holds on this database: ``check_power_grid``
+finds all shapes on VDD and VSS connected, with a tap cell in each of the 6,240
+restored rows, where r26's final report had stopped on cut-off cells.

@@ -276,10 +276,10 @@ Runs
      - r26_top_route.rst
    * - r27
      - hse_top
-     - r26's fixes (channel rails and taps), hold repair after the tree, the grant register of hse_recirc; placement, tree stage running when committed
-     - -845.89 placed
-     - -158.6 placed
-     - not reached
+     - r26's fixes (channel rails and taps), hold repair after the tree, the grant register of hse_recirc; placement and tree, global route stopped
+     - -845.89 placed; -514.8 after the setup repair; -1,051.0 after the hold repair
+     - -158.6 placed; -1,169.2 after the hold repair
+     - -350.1 after 14,294 hold buffers
      - not reached
      - not reached
      - not read

@@ -90,16 +90,17 @@ export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 10
 export SKIP_LAST_GASP = 1
 export HSE_SETUP_REPAIR_ARGS = -max_iterations 800
-# Hold repair after the tree. On r11's tree it stood at -371 ps and -259 ns after 9,100 moves in 27
-# minutes; on r24's tree, tried by hand, it took 10,107 endpoints from -698.9 ps (TNS -257.0 ns) to
-# -198.7 ps (TNS -22.9 ns) with 10,586 buffers in 5 minutes.
-export HSE_HOLD_REPAIR = 1
+# Hold is not repaired at the top. In run r27 the repair after the tree put in 14,294 buffers and
+# left -350.1 ps; setup stood at -514.8 ps (TNS -72.6 ns) after the setup repair and at -1,051.0 ps
+# (TNS -1,169.2 ns) in the stage's final report, after the hold repair, the buffer moves and
+# legalization. Which paths lost the setup was not analysed yet.
+export HSE_HOLD_REPAIR = 0
 # The repair's buffers that land in the channel rows restored for the tree are moved to the bands.
 export HSE_POST_REPAIR_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 
 # GLOBAL ROUTE
-# The repair after global routing, which takes setup and hold over the whole top together, has not
-# been tried on this tree, so the top goes from the tree's repair to detailed routing.
+# The repair after global routing would repair hold as well (see HSE_HOLD_REPAIR), so the top goes
+# from the tree's repair to detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH

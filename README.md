@@ -23,8 +23,8 @@ written to GDS (r26), and its chain, BIST and four-state simulations pass on its
 whole sign-off run was stopped by the machine's out-of-memory killer after 20 checks, and the rest
 were run with `--only` on the same database (r26): the top misses timing by far (setup -1.29 ns at
 SS), and the cells in its channels have no supply rails or tap cells, since the power grid was built
-before the tree stage gave the channels their rows back. Run r27 adds both and repairs hold after
-the tree; it had not finished its tree stage when this state was committed. The RTL is frozen
+before the tree stage gave the channels their rows back. Run r27 adds both; its tree database has every
+channel cell connected, and its hold repair after the tree cost so much setup that it is off again. The RTL is frozen
 (`doc/plan.rst`, RTL freeze), with one later change, argued there. The design is four to five
 times the planned size. The open items are listed below and in `signoff/pending`.
 
@@ -110,8 +110,12 @@ Open (figures in `signoff/pending` and `runs/`):
   below sign-off's, and why was not analysed. With the grant register of `hse_recirc`
   (`doc/plan.rst`, changes after the freeze) and the channel rails, r27 was placed at -845.89 ps
   (r22: -955.05 ps), and `u_recirc/granting` now leads, because the grant's inputs come from both
-  bands. Hold repair after the tree is on from r27; tried by hand on r24's tree it took 10,107
-  endpoints from -698.9 ps to -198.7 ps with 10,586 buffers.
+  bands. Hold repair after the tree was tried in r27: it put in 14,294 buffers
+  and left -350.1 ps, and the stage's final report then read setup at -1,051.0 ps (TNS
+  -1,169.2 ns) against -514.8 ps after the setup repair, so it is off again
+  (`HSE_HOLD_REPAIR = 0`) until the paths are understood. r27's tree database has its channel
+  cells connected (`check_power_grid`: all shapes on VDD and VSS connected) and a tap cell in each
+  of the 6,240 restored rows.
 * The top's `equiv` check cannot leave out the lanes' `scan_in` pins, which the top's stitching
   rewires: `[[inserted]]` takes only the top's own ports (a pending row marked `tool:`), so 72 of
   5,748 lane inputs differ while outputs, registers, clocks and resets equal the synthesized
