@@ -117,6 +117,28 @@ from the timing tables that it had written (``timing/MODE/CORNER/sta.tsv``):
      - -0.3128 ns, 2,943 endpoints
      - -0.3094 ns, 3,928 endpoints
 
+The checks that had not reported were run again on the same database with the
+configuration of this commit (``signoff run ... -j 4 --only drc,routing,placement,power,ir,clocks,sdc,constrained,exceptions,crossings,equiv,rtl``):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+         fail macros: 72 of 5748 macro inputs differ from the synthesised netlist:
+         u_lane[5].u_lane/scan_in[0], ...
+   FAIL  rtl          3 of 6 items passed
+         fail outputs: 708 of 727 outputs differ from the RTL
+         fail registers: 1436 of 18554 registers' next states differ from the RTL
+         note: 39 registers of the RTL have no partner: u_dispatch.last_lane[1][1], ...
+   PASS  crossings    18 of 18 items passed
+   PASS  power        5 of 5 items passed
+         note: each hse_lane counts with the 69.28 mW of its own run
+   FAIL  placement    3 of 4 items passed
+         fail taps: 43610 cells lie on a well with no tap cell (LEF class CORE WELLTAP)
+
+``drc``, ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+had not reported when this record was committed (the deck had run on 327 of the top's
+1,282 windows).
+
 Two misses were in the configuration rather than the design. ``[[inserted]]`` takes
 only the top's own ports, so ``u_lane*/scan_in*`` stopped ``rtl`` and ``equiv``; it is
 removed (ecd0644), and the lanes' rewired ``scan_in`` pins now count among the compared
@@ -210,3 +232,12 @@ legalization, and which paths lost it was not analysed. Hold repair is off again
 (``HSE_HOLD_REPAIR = 0``). The channel fix holds on this database: ``check_power_grid``
 finds all shapes on VDD and VSS connected, with a tap cell in each of the 6,240
 restored rows, where r26's final report had stopped on cut-off cells.
+
+Global routing of that tree (4 threads) converged much more slowly than r24's: 1,370
+overflowing gcells after round 5 (r24: 983), 100 after round 10 (38), 97 after round
+15 (8), 73 after round 20 and 63 after round 25 (none after 18 in r24). At round 15,
+52 lay horizontally in the south band (egress merge and recirculation nets) and 27
+over the lanes at zero capacity, 19 of them over lane 2. The run was stopped there,
+since its tree stage had already shown that the hold repair has to go; whether the
+14,294 hold buffers or the channel rails on M1 and M2 slowed the router was not
+separated.

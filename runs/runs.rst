@@ -280,7 +280,7 @@ Runs
      - -845.89 placed; -514.8 after the setup repair; -1,051.0 after the hold repair
      - -158.6 placed; -1,169.2 after the hold repair
      - -350.1 after 14,294 hold buffers
-     - not reached
+     - 1,370 after round 5, 100 after round 10, 63 after round 25 (stopped)
      - not reached
      - not read
      - r26_top_route.rst

@@ -20,12 +20,13 @@ finished to GDS with its views and run through `signoff` whole (r18): with the m
 the bar by later bench changes it ends `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open:
 size, rtl, slack, clocks, electrical`. The top has now been routed without a routing violation and
 written to GDS (r26), and its chain, BIST and four-state simulations pass on its final netlist. Its
-whole sign-off run was stopped by the machine's out-of-memory killer after 20 checks, and the rest
-were run with `--only` on the same database (r26): the top misses timing by far (setup -1.29 ns at
-SS), and the cells in its channels have no supply rails or tap cells, since the power grid was built
-before the tree stage gave the channels their rows back. Run r27 adds both; its tree database has every
-channel cell connected, and its hold repair after the tree cost so much setup that it is off again. The RTL is frozen
-(`doc/plan.rst`, RTL freeze), with one later change, argued there. The design is four to five
+whole sign-off run was stopped by the machine's out-of-memory killer after 22 checks had reported,
+and the rest were run with `--only` on the same database (r26): the top misses timing by far (setup
+-1.29 ns at SS), and the cells in its channels have no supply rails or tap cells, since the power
+grid was built before the tree stage gave the channels their rows back. Run r27 adds both, and its
+tree database has every channel cell connected; its hold repair after the tree cost so much setup
+that it is off again. The RTL is frozen (`doc/plan.rst`, RTL freeze), with one later change,
+argued there. The design is four to five
 times the planned size. The open items are listed below and in `signoff/pending`.
 
 ## Targets against measured results
@@ -53,7 +54,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
 | chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18) and all 8 chains of the top's (r26). March C- on all 24 macros reports a planted fault at its macro and address through the TAP and the ring on the top's final netlist (r26), and in the bench, which plants it in all four macros of one lane (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
 | four-state reset simulation | no control output unknown after reset | passes on the lane's final netlist (r18) and on the top's (r26) | `scripts/reset_sim.py` |
-| DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit) | r18 |
+| DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit); top: no routing violation after detailed routing, sign-off `lvs` fails on the channel cells (93 n-wells without a tap, VDD and VSS open), `drc` not finished | r18, r26 |
 
 ## What is closed and what is open
 
@@ -177,8 +178,9 @@ runs beside the lane's synthesis and placement, which are the two long parts. A 
 an empty HOME took 34 minutes on a machine shared with a top placement (commit 15920f6), 32
 minutes on an otherwise idle one (commit 60b5d6f), 31.5 minutes on seven cores beside a top
 run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routing (commit
-2d12f15), and 44.9 minutes on three cores beside a sign-off run of the top and a tree stage
-(commit ecd0644).
+2d12f15), 44.9 minutes on three cores beside a sign-off run of the top and a tree stage
+(commit ecd0644), and 30.6 minutes on five cores beside a sign-off run and a global route
+(commit 59125f3).
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
