@@ -134,9 +134,12 @@ configuration of this commit (``signoff run ... -j 4 --only drc,routing,placemen
          note: each hse_lane counts with the 69.28 mW of its own run
    FAIL  placement    3 of 4 items passed
          fail taps: 43610 cells lie on a well with no tap cell (LEF class CORE WELLTAP)
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: VDD is not in one piece; see the check grid
+         error drop/VSS: VSS is not in one piece; see the check grid
 
-``drc``, ``routing``, ``ir``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
-had not reported when this record was committed (the deck had run on 327 of the top's
+``drc``, ``routing``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` had not
+reported when this record was committed (the deck had reported on 406 of the top's
 1,282 windows).
 
 Two misses were in the configuration rather than the design. ``[[inserted]]`` takes

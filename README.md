@@ -48,7 +48,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 16.0% in its final netlist (`scripts/check_slvt.py`) | r04, r26 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r26 |
-| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top: the shift analysis stops on unconnected cells in the channels (PSM-0069) | r18, r26 |
+| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top: sign-off `ir` and the shift analysis cannot run, since the channel cells are cut off from VDD and VSS (r26) | r18, r26 |
 | scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database; top 8 chains of 12,198 to 12,199 flops with 81 lockups, chain file agrees with the routed database (`scripts/check_chains.py`) | r18, r26 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
@@ -95,8 +95,8 @@ Open (figures in `signoff/pending` and `runs/`):
   between the lanes lose their rows before placement and get them back at the tree stage for the
   clock feeds, but the power grid had been built before that, so those rows had no M1 and M2 rails
   and no tap cells. Every cell in a channel is therefore cut off from its supplies: the flow's final
-  report stopped on it (PSM-0069), and sign-off fails `grid`, `lvs` and `placement` and the top's
-  shift-drop analysis stops on it. Run r27 builds the rails with the grid (rows added for pdngen
+  report stopped on it (PSM-0069), and sign-off fails `grid`, `lvs` and `placement`, its `ir` check
+  cannot run, and the top's shift-drop analysis stops on it. Run r27 builds the rails with the grid (rows added for pdngen
   and removed after, `flow/top/pdn.tcl` and `pdn_post.tcl`) and puts a tap cell in each restored
   row (`flow/top/clock.tcl`). r26's whole sign-off run was stopped by the out-of-memory killer
   (the `signoff` process at 14.9 GB beside a CI run and a tree stage) after 22 checks had
