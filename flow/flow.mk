@@ -191,11 +191,14 @@ top-cts: top-place
 # The global route stage's own layer settings (see the script) are given here with its inputs, so
 # that a change to them restarts the top from this stage.
 TOP_GRT_SCRIPTS = $(HSE_ROOT)/flow/top/grt_layers.tcl
+TOP_GRT_REPAIR = $(HSE_ROOT)/flow/top/grt_repair.tcl
 
 top-grt: top-cts
 	$(HSE_STAGE) --hash $(TOP_STATE)/grt.sha256 --after $(TOP_STATE)/cts.sha256 \
-	  --result $(TOP_RESULTS)/5_1_grt.odb --inputs $(TOP_CONFIG) $(TOP_GRT_SCRIPTS) \
-	  --clean clean_route --targets do-5_1_grt --make $(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_SCRIPTS)
+	  --result $(TOP_RESULTS)/5_1_grt.odb --inputs $(TOP_CONFIG) $(TOP_GRT_SCRIPTS) $(TOP_GRT_REPAIR) \
+	    $(HSE_ROOT)/flow/top/evict.tcl \
+	  --clean clean_route --targets do-5_1_grt --make $(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_SCRIPTS) \
+	  POST_GLOBAL_ROUTE_TCL=$(TOP_GRT_REPAIR)
 
 # The route stage alone takes its layers back to MAX_ROUTING_LAYER (see the script), so the hook is
 # given here with the stage's own inputs rather than in config.mk, which every stage hashes.

@@ -119,6 +119,37 @@ def scan_sinks(net, enable):
     return found
 
 
+# Loads of a net, through buffers and hold cells, that are not scan inputs (a scan flop's SI, a
+# lockup's D or a lane's scan_in).
+def functional_loads(net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if SCAN_FLOP.match(master_name(inst)) and pin == "SI":
+                continue
+            if LOCKUP.match(master_name(inst)) and pin == "D":
+                continue
+            if is_lane(inst) and pin.startswith("scan_in["):
+                continue
+            if PASS_THROUGH.match(master_name(inst)):
+                output = inst.findITerm("Y")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+                continue
+            found.append(f"{netlist_name(inst.getName())}/{pin}")
+    return found
+
+
 def bit(name):
     return int(re.search(r"\[(\d+)\]", name).group(1))
 
@@ -358,6 +389,26 @@ def main():
         micron = block.getDbUnitsPerMicron()
         report.note("scan wire", f"{sum(hops) / micron / 1000:.1f} mm over {len(hops)} steps between cells, "
                     f"mean {sum(hops) / len(hops) / micron:.2f} um, from cell origins")
+
+    # SCAN DATA OUTSIDE SHIFT
+    # The functional modes hold scan_en at 0 and treat the paths into SI pins and into the lanes'
+    # scan_in pins as false. That holds if every scan flop's SE (and every lane's scan_en) is on the
+    # scan_en tree, and if each scan_in port reaches nothing but scan inputs, so that a lane's
+    # scan_in pin reaches only the SI pins of its own chains.
+    unselected = [netlist_name(i.getName()) for i in block.getInsts() if SCAN_FLOP.match(master_name(i))
+                  and (i.findITerm("SE").getNet() is None or i.findITerm("SE").getNet().getId() not in enable)]
+    unselected += [netlist_name(lane.getName()) + "/scan_en" for lane in lanes
+                   if lane.findITerm("scan_en").getNet() is None
+                   or lane.findITerm("scan_en").getNet().getId() not in enable]
+    report.check(bool(enable) and not unselected, "scan enables",
+                 f"{len(flops)} scan flops and {len(lanes)} lanes on the scan_en tree of {len(enable)} nets, "
+                 f"{len(unselected)} elsewhere" + (f", first {unselected[:3]}" if unselected else ""))
+    stray = []
+    for index in range(count):
+        net = block.findBTerm(f"scan_in[{index}]").getNet()
+        stray += [f"scan_in[{index}] to {load}" for load in (functional_loads(net) if net is not None else [])]
+    report.check(not stray, "scan inputs", f"{count} scan_in ports reach only scan inputs" if not stray
+                 else f"{len(stray)} other loads, first {stray[:3]}")
 
     # SYNCHRONIZERS
     paths, stages = first_stages(block)

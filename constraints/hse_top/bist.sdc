@@ -14,6 +14,20 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] interface.sdc]
 source [file join [file dirname [info script]] scan.sdc]
 
+# SCAN DATA
+# scan_en is held at 0 in this mode, so every scan flop's mux takes D, and a value on its SI pin
+# reaches no register; a lane's scan_in pin reaches only the SI pins of its own chains. The paths
+# that end on SI pins and on the lanes' scan_in pins are therefore false here (shift.sdc times them,
+# setup and hold, at the shift clock). scripts/check_chains.py proves the structure on
+# each routed database: every scan flop's SE and every lane's scan_en is on the scan_en tree, and the
+# scan_in ports, at the lane as at the top, reach nothing but scan inputs.
+set scan_data_ends [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+set lane_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == hse_lane" *] -filter "direction == input && name =~ scan_in*"]
+# SI pins move data only while scan_en is 1, which this mode never sets.
+set_false_path -to $scan_data_ends
+# The lanes' scan_in pins reach only SI pins (see above).
+set_false_path -to $lane_scan_inputs
+
 # CROSSINGS
 # clk and ring_clk are unrelated here. Every crossing ends in a two-stage synchronizer or in
 # data held under a synchronized request, so a bound of one capturing period replaces the check.

@@ -73,3 +73,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 20000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # No hold check between unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+# The TAP mode selects the reset synchronizers' scan bypass, so it reaches ring_clk registers too
+# (ring_rst_q). tck and ring_clk are unrelated in every mode, as tck and clk are, and the sign-off
+# modes hold the mode by case analysis, so the path exists only here, with the mode left free. It
+# gets the same bound as tck into clk, one capturing period.
+set_max_delay 3772 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks ring_clk]
+# No hold check between unrelated clocks.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks ring_clk]

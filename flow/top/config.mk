@@ -99,8 +99,9 @@ export HSE_HOLD_REPAIR = 0
 export HSE_POST_REPAIR_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 
 # GLOBAL ROUTE
-# The repair after global routing would repair hold as well (see HSE_HOLD_REPAIR), so the top goes
-# from the tree's repair to detailed routing.
+# The stock repair after global routing would repair hold as well (see HSE_HOLD_REPAIR), so it is
+# off, and the global route stage's own hook (flow/top/grt_repair.tcl, given by flow/flow.mk)
+# repairs slew, capacitance and setup on the global routes.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH

@@ -7,3 +7,33 @@ foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.15
 }
 utl::info FLW 981 "Global routing with 15% held back on M2, M4 and M6."
+
+# Vertical wires across the lane row. A net from one band to the other crosses the row either over a
+# lane, where only M7 is free, or in a channel between two lanes, where M3 and M5 are free too, and
+# the router's layer assignment took the channel's M3 for its fewer vias: on run r28 the
+# recirculation bus's 309 um crossing to the FIFO ran 346 um on M3 (36 ohm/um, against 12.5 on M7)
+# and took 1.4 ns after its last buffer. In the channels, M3 keeps a tenth of its tracks and M5 half,
+# which leaves the channel cells (tree feeds, taps, repair buffers) their pin access, so that long
+# crossings go to M7.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set lanes [lsort -integer -index 0 $lanes]
+if {[llength $lanes] < 2} {
+  utl::error FLW 982 "Found [llength $lanes] lanes; the channel layer settings need the lane row."
+}
+set channels 0
+foreach left [lrange $lanes 0 end-1] right [lrange $lanes 1 end] {
+  set region [list [expr {[lindex $left 2] / double($micron)}] [expr {min([lindex $left 1], [lindex $right 1]) / double($micron)}] \
+    [expr {[lindex $right 0] / double($micron)}] [expr {max([lindex $left 3], [lindex $right 3]) / double($micron)}]]
+  set_global_routing_region_adjustment $region -layer M3 -adjustment 0.9
+  set_global_routing_region_adjustment $region -layer M5 -adjustment 0.5
+  incr channels
+}
+utl::info FLW 983 "M3 at 10% and M5 at 50% of their tracks in the $channels channels of the lane row."

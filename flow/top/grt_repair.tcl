@@ -1,0 +1,33 @@
+# Repair after global routing (POST_GLOBAL_ROUTE_TCL, global route stage only).
+# The stock repair after global routing also repairs hold, which the top leaves alone
+# (HSE_HOLD_REPAIR, config.mk), so SKIP_INCREMENTAL_REPAIR turns it off and this script repairs slew,
+# capacitance and setup with the global routes' parasitics. Without it the placement's buffering
+# stood: on run r28 the recirculation bus's crossing to its FIFO had a 2.96 ns slew after routing,
+# and sign-off read 15,149 pins over the slew limit.
+proc hse_grt_report {label} {
+  puts "HSE GRT $label"
+  report_worst_slack -max
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+
+estimate_parasitics -global_routing
+hse_grt_report "before repair"
+
+repair_design_helper
+# Buffers that land in the lane row's channels go to the bands, as after the tree's repair.
+source $::env(HSE_FLOW_DIR)/top/evict.tcl
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+hse_grt_report "after repair_design"
+
+set setup_limits [expr {[info exists ::env(HSE_SETUP_REPAIR_ARGS)] ? $::env(HSE_SETUP_REPAIR_ARGS) : {}}]
+repair_timing_helper -setup {*}$setup_limits
+source $::env(HSE_FLOW_DIR)/top/evict.tcl
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+estimate_parasitics -global_routing
+hse_grt_report "after setup repair"
