@@ -147,7 +147,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(HSE_CORES) DONT_USE_CELLS='$(HSE_DONT_USE)' HSE_FLOW_DIR=$(HSE_ROOT)/flow \
   HSE_FLOW_SDC=$(TOP_SDC) HSE_TOP_RTL='$(abspath $(TOP_RTL))' HSE_LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-route top-final top-chains top-check
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-route top-final top-chains top-check top-hold-trial
 
 # The synthesized netlist alone, with the lane as a black box, for the early constraint check.
 top-netlist: $(TOP_SDC)
@@ -234,6 +234,12 @@ top-final: top-$(if $(HSE_ECO),eco-route,route)
 	$(HSE_STAGE) --hash $(TOP_STATE)/final.sha256 --after $(TOP_STATE)/$(if $(HSE_ECO),eco_route,route).sha256 \
 	  --result $(TOP_FINAL_RESULTS)/6_final.gds --inputs $(HSE_ROOT)/flow/top/final_report.tcl $(TOP_CONFIG) \
 	  --targets do-finish do-gds --make $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
+
+# Hold repair trial on the global-route database (flow/scripts/hold_trial.tcl): reports what a hold
+# repair would insert and cost in setup, and writes nothing back.
+top-hold-trial:
+	$(TOP_ORFS) FLOW_VARIANT=hold_trial run RUN_SCRIPT=$(HSE_ROOT)/flow/scripts/hold_trial.tcl \
+	  RUN_LOG_NAME_STEM=hold_trial HSE_TRIAL_ODB=$(TOP_RESULTS)/5_1_grt.odb HSE_TRIAL_SDC=$(TOP_RESULTS)/5_1_grt.sdc
 
 # The top's chain file counts each lane chain by the lane's own file.
 TOP_CHAINS_SOURCE ?= 6_final

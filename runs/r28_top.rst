@@ -315,3 +315,57 @@ The VSS spot lies just above the lane row in the north band, where the flow's ow
 also read VSS at 0.566 V worst; it was not analysed in this run. Not run on r28: ``drc``,
 ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``gatesim``, the top's shift
 drop analysis, and any repair of hold or slews.
+
+More sign-off on r28
+--------------------
+
+The group ``routing,lvs,power,ir`` of the record above had also reported ``routing`` before
+it was stopped (``build/signoff/hse_top28_layout2``, on the same database):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4325 s
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=3.1217e+06 power_mw=518.52
+
+The next groups ran with the configuration of commit c64a765 (``--only`` in folders of their
+own). ``equiv``, marked ``tool:`` in ``signoff/pending``, was tried again with signoff 1.6d
+and gives the same 72 lane ``scan_in`` pins; the gate-level simulation passes:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 128 s
+   PASS  gatesim      24 of 24 items passed, 434 s
+
+The top's shift-drop analysis (``scripts/shift_drop.py --feed bumps``, every scan flop and every
+lane output switching on the shift edge, 224.9 mW at TT) runs on r28, where the channel cells
+have their rails:
+
+.. code-block:: text
+
+   PASS: VDD worst drop 11.980 mV, 1.711% of 0.700 V (limit 1.8%, 12.60 mV)
+   FAIL: VSS worst drop 28.353 mV, 4.050% of 0.700 V (limit 1.8%, 12.60 mV)
+
+All 398 nodes over the limit lie on one row, at y = 374.76 um from x = 492 to 994 um, which is
+also where sign-off's ``ir`` put its worst VSS node in func (159 mV). That is the first row
+above the lane row (lanes from y = 69.12 to 372.6 um, placement halo 2.16 um), and its lower
+rail is VSS. Read from ``6_final.odb`` (the special wires of VDD and VSS near x = 548 um):
+the VDD rail at 375.03 um and every rail above it have their M2 to M5 via stacks, the VSS rail
+at 374.76 um has none, and the VSS M5 straps start at 375.129 um. pdngen ends the core grid's
+straps at the lane grid's halo (2.16 um, the same as the placement halo), so the edge row's
+rail was fed only from the two ends of its M1 and M2 rails, about 500 um apart over the lanes.
+The same holds for the top rail of the last row below the lanes (66.96 um). The lane grid's
+halo is now 1.08 um north and south (``flow/top/pdn.tcl``); on the floorplan of run r29 both
+edge rails have their via stacks (VSS M5 straps from 374.737 um, M3 stubs at 374.76 and
+66.96 um).
+
+The worst setup path of the timing group, after ``scan_in``, runs from
+``u_recirc/bus_segment[238]`` in the south band to ``u_recirc/fifo[7][238]`` in the north band.
+Its buffer ``u_recirc/wire3696`` at (680.1, 66.2) um drives ``u_recirc/wire3695`` at (680.5,
+375.0) um over one 115 fF net, which takes 1.40 ns with a 2.96 ns slew at its end. The net's
+wiring in ``6_final.def``: 345.8 um on M3, 67.4 on M6, 39.7 on M4, 30.1 on M5, 25.9 on M2 and
+6.0 on M7, 514.8 um in all. The crossing ran down the channel between lanes 1 and 2 on M3
+(0.036 kohm/um in the platform's RC table, against 0.0125 on M7), since the router's layer
+assignment prefers the channel's lower layers, with fewer vias, to M7 over the lanes. Run r29
+thins M3 and M5 in the channels (``flow/top/grt_layers.tcl``) and repairs slew and setup on the
+global routes (``flow/top/grt_repair.tcl``).

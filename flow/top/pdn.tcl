@@ -102,5 +102,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID
 # Each lane brings its supply up to M6 straps, which the top's M7 straps cross.
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells hse_lane -halo {2.16 2.16 2.16 2.16}
+# The core grid's straps stop at this halo around each lane ({left bottom right top}). With the
+# placement halo of 2.16 um on all sides the M5 straps ended on the rail at the lane row's edge, which
+# then got no via over the whole row: in run r28 the first row above the lanes was fed on VSS only
+# from the ends of its M1 and M2 rails, and read 159 mV of drop in sign-off (ir, func) and 28.4 mV in
+# the shift analysis. North and south of the lanes the straps therefore reach to half the halo, past
+# the edge rows' rails; placement keeps its own halo (MACRO_ROWS_HALO_Y).
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells hse_lane -halo {2.16 1.08 2.16 1.08}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
