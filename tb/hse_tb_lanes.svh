@@ -3,6 +3,7 @@
 // each lane with LANE_ENABLE selecting that lane alone.
 localparam int CARRY_TABLES = 4;
 localparam int RING_MIN_SPACING = 10;     // ring_clk cycles between writes to one node, header to header
+localparam int SNAPSHOT_BURST = 4;
 
 // Writes of a whole table at the shortest spacing that the ring guarantees, so none may be refused.
 task automatic write_prefixes_fast(input logic [7:0] prefix_bytes [48]);
@@ -27,6 +28,51 @@ task automatic load_prefix_file(input string name, output logic [7:0] prefix_byt
   for (int i = 0; i < FILE_BYTES; i++) file_bytes[i] = 8'h00;
   $readmemh(path, file_bytes);
   for (int i = 0; i < 48; i++) prefix_bytes[i] = file_bytes[i];
+endtask
+
+// SNAPSHOT EDGES OF ONE LANE
+// The burst is queued on the last ring_clk edge that the lane's snapshot may count, so every packet of it
+// enters after that edge and must be missing from the snapshot. Only the lane under test is enabled.
+task automatic check_lane_snapshot(input int lane);
+  ring_frame_t sent[$];
+  ring_frame_t returned[$];
+  logic [15:0] header;
+  logic [31:0] earlier [LANES];
+  logic [31:0] later [LANES];
+  logic [31:0] sampled;
+  int packet;
+
+  ring_write(TOP_HOP, REG_LANE_ENABLE, 16'(1 << lane));
+  read_lane_pkt_in(earlier);
+
+  // Lane n takes the data word n + 1 edges after the top node
+  packet = make_passthrough(64);
+  header = ring_header(OP_WRITE, 4'(lane + 1), REG_SNAPSHOT);
+  sent.push_back({header, 16'h0000});
+  fork
+    ring_exchange(sent, returned);
+    begin
+      do @(posedge ring_clk); while (ring_in_valid !== 1'b1 || ring_in_data !== header);
+      ring_wait(1 + lane + 1 + SNAPSHOT_LATE);
+      for (int i = 0; i < SNAPSHOT_BURST; i++) send_queue.push_back(packet);
+    end
+  join
+  if (returned[0].header[9]) bench_error($sformatf("SNAPSHOT write to lane %0d refused", lane));
+  ring_wait(WRITE_SPACING);
+
+  // Snapshot read back, then the count once the burst has gone
+  sent = {};
+  sent.push_back({ring_header(OP_READ, 4'(lane + 1), REG_PKT_IN), 16'h0000});
+  sent.push_back({ring_header(OP_READ, 4'(lane + 1), REG_PKT_IN + 8'd1), 16'h0000});
+  ring_exchange(sent, returned);
+  sampled = {returned[0].data, returned[1].data};
+  wait_drain();
+  read_lane_pkt_in(later);
+  if (sampled != earlier[lane])
+    bench_error($sformatf("lane %0d snapshot PKT_IN %0d, expected %0d from before the burst", lane, sampled, earlier[lane]));
+  if (later[lane] != earlier[lane] + SNAPSHOT_BURST)
+    bench_error($sformatf("lane %0d PKT_IN %0d after the burst, expected %0d", lane, later[lane],
+                          earlier[lane] + SNAPSHOT_BURST));
 endtask
 
 task automatic test_lanes();
@@ -161,4 +207,9 @@ task automatic test_lanes();
     end
   end
   compare_counters(later);
+
+  // Snapshot edges of every lane
+  for (int lane = 0; lane < LANES; lane++) check_lane_snapshot(lane);
+  ring_write(TOP_HOP, REG_LANE_ENABLE, {8'h00, all_lanes});
+  check_counters();
 endtask
