@@ -369,3 +369,21 @@ wiring in ``6_final.def``: 345.8 um on M3, 67.4 on M6, 39.7 on M4, 30.1 on M5, 2
 assignment prefers the channel's lower layers, with fewer vias, to M7 over the lanes. Run r29
 thins M3 and M5 in the channels (``flow/top/grt_layers.tcl``) and repairs slew and setup on the
 global routes (``flow/top/grt_repair.tcl``).
+
+``drc`` ran to its end on r28 for the first time at the top (8 jobs, 1 h 53 min):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 6787 s
+         fail rule/V5.M5.EN.1: 2 of 'Min. enclosure of V5 by M5 on at least two opposite
+         sides : 11nm' at (1487.00, 202.86) in hse_top, (1487.05, 202.47) in hse_top
+         note: the deck ran on 1282 of the die's 6407 windows; --seed draws others
+         note: 586978 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Both markers are M5 to M6 vias of the grid on the core's east edge beside the lane row. There
+pdngen left four M5 straps of the layer's minimum width (24 nm, at x = 1486.992 and 1487.040
+um, from y = 68.8 to 203.0 and 225.2 to 372.9 um), and the 104 vias that join the M6 straps to
+them have no M5 enclosure. The full-width M5 straps beside them (x = 1482.25 um) carry the same
+nets. ``flow/top/pdn_post.tcl`` now removes such straps with their vias after pdngen (on r29's
+floorplan: 4 straps, 104 vias). The deck judged a fifth of the die's windows, so more of the 104
+vias break the rule than the two it found.

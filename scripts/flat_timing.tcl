@@ -18,6 +18,10 @@ foreach instance $::env(FLAT_LANES) {
 }
 
 # CONSTRAINTS
+# Port delays count from the mean arrival of the built trees (at_mean_arrival), which the
+# constraints find only with the clocks propagated. Without this flag they were set against the
+# ideal edge, and every port path missed by its clock's latency (hold -1,058.6 ps on run r28).
+set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }

@@ -12,9 +12,11 @@ utl::info FLW 981 "Global routing with 15% held back on M2, M4 and M6."
 # lane, where only M7 is free, or in a channel between two lanes, where M3 and M5 are free too, and
 # the router's layer assignment took the channel's M3 for its fewer vias: on run r28 the
 # recirculation bus's 309 um crossing to the FIFO ran 346 um on M3 (36 ohm/um, against 12.5 on M7)
-# and took 1.4 ns after its last buffer. In the channels, M3 keeps a tenth of its tracks and M5 half,
-# which leaves the channel cells (tree feeds, taps, repair buffers) their pin access, so that long
-# crossings go to M7.
+# and took 1.4 ns after its last buffer. In the channels M3 keeps a tenth of its tracks, which leaves
+# the channel cells (tree feeds, taps, repair buffers) their pin access, so that long crossings go to
+# M5 and M7. M5 is left as it is: a region adjustment there, where the grid's straps have already
+# taken part of a gcell's tracks, underflowed (GRT-0114, 'reducedCap: 0, 65533') and gave M5 in the
+# channels 13 times its tracks (first trial of run r29).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set lanes {}
@@ -33,7 +35,6 @@ foreach left [lrange $lanes 0 end-1] right [lrange $lanes 1 end] {
   set region [list [expr {[lindex $left 2] / double($micron)}] [expr {min([lindex $left 1], [lindex $right 1]) / double($micron)}] \
     [expr {[lindex $right 0] / double($micron)}] [expr {max([lindex $left 3], [lindex $right 3]) / double($micron)}]]
   set_global_routing_region_adjustment $region -layer M3 -adjustment 0.9
-  set_global_routing_region_adjustment $region -layer M5 -adjustment 0.5
   incr channels
 }
-utl::info FLW 983 "M3 at 10% and M5 at 50% of their tracks in the $channels channels of the lane row."
+utl::info FLW 983 "M3 at 10% of its tracks in the $channels channels of the lane row."
