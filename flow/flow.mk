@@ -236,10 +236,11 @@ top-final: top-$(if $(HSE_ECO),eco-route,route)
 	  --targets do-finish do-gds --make $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT)
 
 # Hold repair trial on the global-route database (flow/scripts/hold_trial.tcl): reports what a hold
-# repair would insert and cost in setup, and writes nothing back.
+# repair would insert and cost in setup, and writes nothing back. It reads the flow's constraints
+# as they are now.
 top-hold-trial:
 	$(TOP_ORFS) FLOW_VARIANT=hold_trial run RUN_SCRIPT=$(HSE_ROOT)/flow/scripts/hold_trial.tcl \
-	  RUN_LOG_NAME_STEM=hold_trial HSE_TRIAL_ODB=$(TOP_RESULTS)/5_1_grt.odb HSE_TRIAL_SDC=$(TOP_RESULTS)/5_1_grt.sdc
+	  RUN_LOG_NAME_STEM=hold_trial HSE_TRIAL_ODB=$(TOP_RESULTS)/5_1_grt.odb HSE_TRIAL_SDC=$(HSE_ROOT)/constraints/hse_top/flow.sdc
 
 # The top's chain file counts each lane chain by the lane's own file.
 TOP_CHAINS_SOURCE ?= 6_final

@@ -10,7 +10,11 @@ foreach variable {HSE_TRIAL_ODB HSE_TRIAL_SDC} {
     utl::error FLW 960 "$variable must name an existing file."
   }
 }
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HSE_TRIAL_ODB)
+# Port delays count from the built trees' mean arrival, as after the tree stage.
+set ::clock_tree_built 1
 read_sdc $::env(HSE_TRIAL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {

@@ -15,11 +15,14 @@ estimate_parasitics -global_routing
 hse_grt_report "before repair"
 
 repair_design_helper
+# The incremental routes below may leave overflow, which their congestion reports list for the
+# detailed router. Without -allow_congestion the first trial of run r29 stopped here (GRT-0232) on
+# one repaired net of u_recirc that met lane 2's west edge at the fence band, 4 gcells over by one.
 # Buffers that land in the lane row's channels go to the bands, as after the tree's repair.
 source $::env(HSE_FLOW_DIR)/top/evict.tcl
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 hse_grt_report "after repair_design"
 
@@ -28,6 +31,6 @@ repair_timing_helper -setup {*}$setup_limits
 source $::env(HSE_FLOW_DIR)/top/evict.tcl
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 hse_grt_report "after setup repair"

@@ -44,7 +44,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,379 | bench, `test=workload` |
 | shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,353 (missed by 1.5%) | bench, `test=shrink` |
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | top: 25 of 30 (open, five survivors that no legal stimulus reaches), 16 of 20 in control; lane: 29 of 30, 20 of 20 in control (25 of 30 in r18, before the bench runs added since) | bench (fn28b), r18 |
+| mutants | 26 of 30, 14 of 20 in control | top: 25 of 30 (open, five survivors that no legal stimulus reaches), 17 of 20 in control; lane: 29 of 30, 20 of 20 in control (25 of 30 in r18, before the bench runs added since) | bench (fn29), r18 |
 | coverage | 90% of lines and branches | 99.33% lines, 98.68% branches | bench (fn28b) |
 | lane utilization | 54% | 54.0% placed (r02); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
@@ -182,10 +182,12 @@ Open (figures in `signoff/pending` and `runs/`):
   and `hse_parser.sv:588` (bit 1 of the next beat index stuck at 1; only the index after 0 and
   those of beats 5 and 6 change, and the index matters only below 4). No test can catch
   these with legal stimulus by this reading of the RTL, which no tool has proved. In control,
-  `hse_ring_node.sv:235` (the counter sample taken in every cycle of the busy time) survives in
-  lane 1's node: `test=ring` now checks the top node's snapshot against the sample window that
-  `doc/interface.rst` states, which catches it there, but no run checks a lane's counters against
-  that window.
+  `hse_ring_node.sv:235` (the counter sample taken in every cycle of the busy time) survived in
+  lane 1's node until `test=lanes` checked each lane's snapshot edge: a burst queued on the last
+  `ring_clk` edge that the lane's sample may count must be missing from it. Run fn29 (commit
+  4062172) catches it, 17 of 20 in control; the other control survivors (`hse_parser.sv:727`,
+  `hse_shift_bank.sv:260`, `hse_builder.sv:487`) change registers only in cycles whose values no
+  reader takes, by the same kind of reading.
 
 ## Using the repository
 
