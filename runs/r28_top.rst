@@ -387,3 +387,61 @@ them have no M5 enclosure. The full-width M5 straps beside them (x = 1482.25 um)
 nets. ``flow/top/pdn_post.tcl`` now removes such straps with their vias after pdngen (on r29's
 floorplan: 4 straps, 104 vias). The deck judged a fifth of the die's windows, so more of the 104
 vias break the rule than the two it found.
+
+Timing with the scan-data exceptions
+------------------------------------
+
+In func and bist, where ``scan_en`` is held at 0, r28's worst setup paths ended on SI pins and
+on the lanes' ``scan_in`` pins (``scan_in[7]`` across the strip to lane 5, -1.0922 ns). Those
+paths move no data outside shift, so the mode constraints now declare them false, with the
+structure proved by ``scripts/check_chains.py`` (every SE and every lane's ``scan_en`` on the
+``scan_en`` tree, and the ``scan_in`` ports reaching only scan inputs; ``scripts/spoil_chains.py``
+writes a database on which both items fail). The first form (commit c64a765, a full false path
+to every SI pin) gave, in the timing group run on r28:
+
+.. code-block:: text
+
+   OPEN  slack        62 of 84 items passed
+         fail setup/func/SS: -0.95455 ns, u_recirc/bus_segment[238]$_DFF_P_/QN to
+         u_recirc/fifo[7][238]$_DFFE_PP_/D; 9816 of 24693 endpoints miss, by 1814 ns in all
+         fail hold/func/SS: -0.17385 ns, u_ring_node/header_phase$_SDFF_PP0_/QN to
+         u_ring_node/frame_addr[0]$_DFFE_PP_/D; 1694 of 24688 endpoints miss
+         fail hold/shift/SS: -0.31766 ns, u_ring_node/stat_hold[263] to stat_copy[263]
+   FAIL  constrained  31 of 33 items passed
+         fail crossings/func: clk to ring_clk: no bound on the paths to ring_data[25]$_DFF_P_/SI;
+         ring_clk to clk: no bound on the paths to u_broadcast/in_bytes[5]$_DFF_P_/SI,
+         u_lane[1].u_lane/scan_in[0] and 4 more
+   FAIL  sdc          38 of 40 items passed
+         fail driver/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: driven by
+         BUFx2_ASAP7_75t_R, and the specification has BUFx4_ASAP7_75t_R
+   FAIL  clocks       30 of 44 items passed
+         fail port_skew/func/SS/clk: 0.12469 ns (at most 0.04715),
+         u_ingress/slot_data[0][422]$_DFFE_PP_/CLK at 0.7989, mean 0.9236; 684 of 2654 over
+         fail port_skew/func/SS/ring_clk: 0.22784 ns (at most 0.2), 5 of 58 over
+         fail slew/func/TT: 502.02 ps (at most 60), scan_lockup_35/CLK; 48 of 19049 pins over
+
+A full false path also removed the bound of the chain steps that cross between ``clk`` and
+``ring_clk``, so the exceptions now start on the capturing flop's own clock (commit 284f189),
+and the crossings keep their bound. The limits give the scan inputs a BUFx4 outside shift and
+capture, which the func and bist constraints now set. That run's ``exceptions`` check also
+failed on five reasons, but only because the constraint files were edited while it ran and its
+line numbers no longer matched; the early check on a synthesized netlist passes every
+exception's reason with the files as committed.
+
+The flat analysis (``scripts/flat_timing.py``) had read the constraints before the clocks were
+propagated, so ``at_mean_arrival`` set every port delay against the ideal edge and hold read
+about one clock latency too short (-1,058.6 ps at the slow corner). ``scripts/flat_timing.tcl``
+now sets ``::clock_tree_built`` first. On r28 with the constraints of 284f189:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - slow
+     - -954.6 ps (``u_recirc/fifo``)
+     - -173.9 ps (``u_ring_node/frame_addr``)
+   * - fast
+     - -622.0 ps
+     - -185.7 ps

@@ -24,12 +24,15 @@ cells without supply rails or taps. Since then every path across the strip has a
 the recirculation grant stands in the south band, and the egress merge's side queues are rings
 (`doc/plan.rst`, changes after the freeze): the top now places at -388.36 ps (r27: -845.89 ps) and
 is -317.2 ps after the tree's setup repair. Run r28 routed it without a violation to GDS with the
-channel rails and taps, and sign-off's placement, grid, macros, lvs, power, structure and
-crossings checks pass on it, while its timing tables read setup -1.0922 ns at SS (r26:
--1.2945 ns) and hold -0.3177 ns, with hold and slews not repaired at the top. r28 was signed off
-in groups of checks, since `drc` alone takes hours at the top and had not been run on it. The RTL
-is frozen, with the later changes argued in the specification. The design is four to five times the planned size. The
-open items are listed below and in `signoff/pending`.
+channel rails and taps, and every check of `signoff` has now run on it, in groups with `--only`:
+placement, grid, macros, routing, lvs, power, structure, crossings, gatesim, parasitics and
+corners pass, and `drc`, run to its end at the top for the first time, finds two vias of the grid
+at the core's east edge (V5.M5.EN.1). Setup, hold, slews, clock and port skew, drop and size miss
+(see below), with hold and slews not repaired at the top. Run r29 takes the fixes that r28's
+reports called for (the lane row's channels, a repair after global routing, the edge rows'
+rails) to global routing (`runs/r29_top.rst`). The RTL is frozen, with the later changes argued
+in the specification. The design is four to five times the planned size. The open items are
+listed below and in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -50,13 +53,13 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 11.5% in its final netlist (`scripts/check_slvt.py`) | r04, r28 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r28 |
-| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top: sign-off `ir` on r28 with the bump feed points generated again from its floorplan reads VDD 3.669% and VSS 22.758% (159 mV at one cell just above the lane row, not analysed), r26 could not be analysed; the top's shift analysis was not run on r28 | r18, r26, r28 |
+| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top func: sign-off `ir` on r28 reads VDD 3.669% and VSS 22.758%; top shift (`scripts/shift_drop.py`, 224.9 mW): VDD 1.711%, VSS 4.050%. The VSS misses lie on the first row above the lanes, whose VSS rail had no via to the straps (fixed in `flow/top/pdn.tcl` from r29 on) | r18, r28 |
 | scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database (r18); top 8 chains of 12,249 flops each with 73 lockups, stitched lanes first; chain file agrees with r28's routed database (`scripts/check_chains.py`) | r18, r28 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
 | chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18) and all 8 chains of the top's, 12,249 flops each (r28). March C- on all 24 macros reports a planted fault at its macro and address through the TAP and the ring on the top's final netlist (r28), and in the bench, which plants it in all four macros of lanes 2 and 5 (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
 | four-state reset simulation | no control output unknown after reset | passes on the lane's final netlist (r18) and on the top's (r28) | `scripts/reset_sim.py` |
-| DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit); top: no routing violation after detailed routing (r26, r28); sign-off `lvs` passes on r28 (r26 failed it on the channel cells, 93 n-wells without a tap and VDD and VSS open); sign-off `drc` has not finished on the top (r26's partial runs took about a quarter of an hour for each 60 of its 1,282 windows at six threads) | r18, r26, r28 |
+| DRC, LVS, antennas | clean | lane: no routing violation, sign-off `drc`, `lvs` and `routing` pass (antenna N/A for the kit); top: no routing violation after detailed routing (r26, r28); sign-off `lvs` and `routing` pass on r28; sign-off `drc` on r28 (1,282 of the die's 6,407 windows, 1 h 53 min at 8 jobs) finds 2 markers of V5.M5.EN.1 on grid vias atop 24 nm M5 straps at the core's east edge, which `flow/top/pdn_post.tcl` now removes | r18, r26, r28 |
 
 ## What is closed and what is open
 
@@ -211,7 +214,8 @@ run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routi
 2d12f15), 44.9 minutes on three cores beside a sign-off run of the top and a tree stage
 (commit ecd0644), 30.6 minutes on five cores beside a sign-off run and a global route
 (commit 59125f3), 39.9 minutes on three cores beside the top's detailed route (commit
-93e73c7), and 33 minutes on five cores beside sign-off runs of the top (commit afd41a6).
+93e73c7), 33 minutes on five cores beside sign-off runs of the top (commit afd41a6), and 32
+minutes on five cores beside a sign-off run and a global route (commit e5cbb2e).
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
