@@ -421,17 +421,26 @@ to every SI pin) gave, in the timing group run on r28:
          fail slew/func/TT: 502.02 ps (at most 60), scan_lockup_35/CLK; 48 of 19049 pins over
 
 A full false path also removed the bound of the chain steps that cross between ``clk`` and
-``ring_clk``, so the exceptions now start on the capturing flop's own clock (commit 284f189),
-and the crossings keep their bound. The limits give the scan inputs a BUFx4 outside shift and
-capture, which the func and bist constraints now set. That run's ``exceptions`` check also
-failed on five reasons, but only because the constraint files were edited while it ran and its
-line numbers no longer matched; the early check on a synthesized netlist passes every
-exception's reason with the files as committed.
+``ring_clk``. Commit 284f189 started the false paths on the capturing flop's own clock instead,
+but with those exceptions sign-off's timing tables took about two hours for one corner of func
+(the registers' lines of ``sta.tsv``, against minutes before), so that run was stopped. The scan
+data now gets the shift period in func and bist as a multicycle of 10 (setup) and 9 (hold), the
+form that the flow constraints already use into the lanes' ``scan_in`` pins, and a set_max_delay
+on a crossing still takes precedence. ``signoff --early`` on r29's placed database passes
+``constrained`` and ``exceptions`` with it. The limits give the scan inputs a BUFx4 outside shift
+and capture, which func and bist now set, and no budget there: the ``sdc`` check then fails on
+``scan_in``'s input delay, while ``constrained`` fails without one ('8 inputs have no
+set_input_delay'), so the 40% budget of shift stays and the item is listed in
+``signoff/pending``. The timing group's ``exceptions`` check above also failed on five reasons,
+but only because the constraint files were edited while it ran and its line numbers no longer
+matched; the early runs pass every exception's reason with the files as committed. The timing
+group was not run again on r28 with the final constraints.
 
 The flat analysis (``scripts/flat_timing.py``) had read the constraints before the clocks were
 propagated, so ``at_mean_arrival`` set every port delay against the ideal edge and hold read
 about one clock latency too short (-1,058.6 ps at the slow corner). ``scripts/flat_timing.tcl``
-now sets ``::clock_tree_built`` first. On r28 with the constraints of 284f189:
+now sets ``::clock_tree_built`` first. On r28 with the constraints of 284f189 (per-clock false
+paths into SI pins):
 
 .. list-table::
    :header-rows: 1

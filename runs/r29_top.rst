@@ -76,8 +76,43 @@ setup stood at -570.93 ps (r28's stage report: -566.96 ps). ``repair_design`` th
 
 Four gcells over by one, on one repaired net at lane 2's west edge (x = 616.46 um) in the band of
 the control fences, where no horizontal layer is free. The incremental routes of
-``grt_repair.tcl`` now allow overflow and leave it in their congestion reports for the detailed
-router.
+``grt_repair.tcl`` were then given ``-allow_congestion``.
+
+Global route, third trial
+-------------------------
+
+The constraint files had changed since the tree stage (the sign-off modes' scan-data
+exceptions, which synthesis hashes among its inputs), so the stage runner would have started
+again from synthesis. The third trial therefore ran the flow's own target on r29's tree database
+(``make -C $FLOW_HOME ... do-5_1_grt`` with the same settings as ``top-grt``). The route itself
+repeated the second trial's figures exactly, and the stage stopped at the same place:
+
+.. code-block:: text
+
+   repair_design -verbose
+       74000 |     +0.2% |     361 |    1534 |           945 |     46680
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Elapsed time: 1:24:15[h:]min:sec. ... Peak memory: 11963868KB.
+
+No message of ``flow/top/evict.tcl`` and no report of the hook came before the error, so the
+incremental route that fails is the one that ``repair_design`` runs itself with global-route
+parasitics, which the hook's ``-allow_congestion`` does not reach. The overflow is again four
+gcells of ``u_recirc/net3654`` at (616.17 to 618.45, 204.06 to 204.63) um.
+
+What r29 shows and what it leaves
+---------------------------------
+
+* Thinning M3 in the channels costs nothing at global routing: 0 overflow after 13 extra rounds
+  (r28: 18 with the same reserve), 3,408,961 um of wire (r28: 3,406,035), setup -570.93 ps before
+  any repair (r28's stage report: -566.96 ps). Whether the crossings now run on M5 and M7 was not
+  read from the guides.
+* The repair after global routing does not finish at the top as written. The next attempt must
+  either give the first global route ``-allow_congestion`` (whether the router keeps that setting
+  for the resizer's own incremental routes was not tried) or find why a repaired net of
+  ``u_recirc`` must run horizontally over lane 2's edge in the fence band, where no horizontal
+  layer is free; its pins were not read.
+* r29 was not routed in detail, and its global-route database was not written.
 
 Hold repair trial
 -----------------

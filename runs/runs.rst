@@ -302,6 +302,16 @@ Runs
      - -63.5 placed; -46.0 after the tree's setup repair
      - not repaired: -529.0 at FF on the global-route database (flow constraints)
      - 1,809, 453, 526 after rounds 5, 10, 15 (stopped); 0 after 18 rounds with the smaller reserve
-     - 0 after 15 passes of detailed routing (2 h 37 min)
+     - 0 after 15 passes of detailed routing (2 h 37 min); sign-off drc: 2 markers (V5.M5.EN.1) in 1,282 of 6,407 windows
      - 240,445 um2 placed, 38% (3_5_place_dp.log)
      - r28_top.rst
+   * - r29
+     - hse_top
+     - r28 with M3 thinned in the lane row's channels, repair of slew and setup after global routing, the edge rows' rails, tck to ring_clk without hold; placement, tree, global route; the repair after it stopped twice (GRT-0232 in repair_design's incremental route)
+     - -388.36 placed; -317.2 after the tree's setup repair; -570.93 at global route before repair
+     - -63.5 placed; -46.0 after the tree's setup repair
+     - not repaired; a repair trial on r28's global route left -386.7 after 2,956 buffers (stopped)
+     - 0 after 13 extra rounds; 4 gcells over by one in the repair's incremental route
+     - not run
+     - as r28
+     - r29_top.rst

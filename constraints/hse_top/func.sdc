@@ -18,23 +18,24 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_in* scan_en
 
 # SCAN DATA
 # scan_en is held at 0 in this mode, so every scan flop's mux takes D, and a value on its SI pin
-# reaches no register. A lane's scan_in pin reaches only the SI pins of its own chains, the first of
-# them on clk. Paths into SI pins launched on the capturing flop's own clock, and paths from clk into
-# the lanes' scan_in pins, are therefore false here (shift.sdc times them, setup and hold, at the shift
-# clock). Paths that cross between clk and ring_clk keep their bound below. scripts/check_chains.py
-# proves the structure on each routed database: every scan flop's SE and every lane's scan_en is on
-# the scan_en tree, and the scan_in ports, at the lane as at the top, reach nothing but scan inputs.
-# The synthesized netlist has no scan flops yet, and these exceptions are then left out.
-set clk_scan_data [get_pins -quiet -of_objects [all_registers -cells -clock [get_clocks clk]] -filter "name == SI"]
-set ring_scan_data [get_pins -quiet -of_objects [all_registers -cells -clock [get_clocks ring_clk]] -filter "name == SI"]
-if {[llength $clk_scan_data]} {
+# reaches no register. A lane's scan_in pin reaches only the SI pins of its own chains. These paths
+# move data only in shift, at 10 ns, where shift.sdc times them, so here they get that period too.
+# A multicycle leaves the crossings between clk and ring_clk their bound below, which a false path
+# would remove. scripts/check_chains.py proves the structure on each routed database: every scan
+# flop's SE and every lane's scan_en is on the scan_en tree, and the scan_in ports, at the lane as at
+# the top, reach nothing but scan inputs. The synthesized netlist has no scan flops yet, and these
+# exceptions are then left out.
+set scan_data_ends [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+if {[llength $scan_data_ends]} {
   set lane_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == hse_lane" *] -filter "direction == input && name =~ scan_in*"]
-  # SI pins of clk flops move data only while scan_en is 1, which this mode never sets.
-  set_false_path -from [get_clocks clk] -to $clk_scan_data
-  # The same for the ring_clk flops.
-  set_false_path -from [get_clocks ring_clk] -to $ring_scan_data
+  # Scan data into SI pins moves only in shift, whose clk period is 10 ns.
+  set_multicycle_path -setup 10 -to $scan_data_ends
+  # Hold of the scan data into SI pins stays on the launching edge.
+  set_multicycle_path -hold 9 -to $scan_data_ends
   # The lanes' scan_in pins reach only SI pins (see above).
-  set_false_path -from [get_clocks clk] -to $lane_scan_inputs
+  set_multicycle_path -setup 10 -to $lane_scan_inputs
+  # Hold of the scan data into the lanes stays on the launching edge.
+  set_multicycle_path -hold 9 -to $lane_scan_inputs
 }
 
 # CROSSINGS
