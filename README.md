@@ -41,7 +41,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, global route -566.96 ps and routed -954.55 ps in the flow's reports (the recirculation FIFO's write enables, buffered for the placement estimate since the repair after global routing is off); r26's sign-off after routing: setup -1.2945 ns, hold -0.313 ns in shift and -0.178 ns at FF in func, with hold not repaired at the top | r18, r26, r28 |
+| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's sign-off after routing, with the scan data excepted in func and bist: setup -0.9546 ns, hold -0.1739 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,379 | bench, `test=workload` |
@@ -105,19 +105,22 @@ Open (figures in `signoff/pending` and `runs/`):
   violation after 15 passes (2 h 37 min at 12 threads), and its final report and GDS followed:
   the channel cells now have their rails (every shape on VDD and VSS connected), and the flow's
   final report reads setup at -954.55 ps at SS, led by the recirculation FIFO's write enables.
-  Sign-off in groups of checks (`runs/r28_top.rst`): placement, grid, macros, lvs, power,
-  structure and crossings pass; its timing tables read setup -1.0922 ns at SS in func over 9,895
-  endpoints, led by a new path from `scan_in` across the strip to the first lane of each chain
-  (a top flop at the head of each chain would keep it local), the recirculation FIFO
-  (-0.9546 ns) and the egress side queues (-0.6950 ns after routing), and hold -0.3177 ns in
-  shift; 15,149 pins exceed the slew limit; `drc`, `ir`, `routing`, `clocks`, `sdc`,
-  `constrained`, `exceptions` and `gatesim` were not run on r28 (the bench, coverage and mutants
-  ran on its RTL in run fn28b and in CI). Hold is not repaired in r28: on its global-route database the flow's constraints show
-  3,201 endpoints at the fast corner, led by the top ring node's clk to ring_clk copies
-  (-432.1 ps) and the TAP mode into the ring reset register (-529.0 ps, a tck to ring_clk path
-  that `constraints/hse_top/flow.sdc` leaves timed for hold). The repair after global routing is
-  off at the top, so its slews stay as placed (the recirculation FIFO's write enables at 400 to
-  490 ps in the global-route report). Both are for a post-route ECO stage.
+  Every check of `signoff` has run on r28, in groups (`runs/r28_top.rst`): placement, grid,
+  macros, routing, lvs, power, structure, crossings, gatesim, parasitics and corners pass; `drc`
+  finds two grid vias on 24 nm M5 straps at the east edge (fixed in `flow/top/pdn_post.tcl`);
+  `ir` and the shift-drop analysis miss on the first row above the lanes, whose VSS rail had no
+  via (fixed in `flow/top/pdn.tcl`); `levels` fails because the lane's own run is OPEN. In func
+  and bist the paths into SI pins and into the lanes' `scan_in` pins move no data, and with them
+  excepted (false paths of commit c64a765) setup reads -0.9546 ns at SS over 9,816 endpoints, led by
+  the recirculation FIFO, whose bus crossing ran 346 um on M3 down a channel, and hold -0.1739 ns
+  in func and -0.3177 ns in shift on the top ring node's `clk` to `ring_clk` copies. Those false
+  paths also removed the bound of the chain steps between `clk` and `ring_clk` (`constrained`
+  failed), so the committed constraints give the scan data the shift period as a multicycle
+  instead, which `signoff --early` on r29's placed database passes; the timing group has not run
+  again with them. 15,149 pins exceed the slew limit, and port skew misses at 684 of 2,654 `clk`
+  port registers (0.125 ns against 0.047). Hold and slews are not repaired at the top: run r29's
+  repair after global routing stopped inside `repair_design` (`runs/r29_top.rst`), and a hold
+  repair trial on r28's global route could not move the ring node's copies with buffers.
 * The top's first routed database (r26, r24's tree and global route) has no routing violation
   after 14 passes of detailed routing (1 h 46 min at 14 threads, 33.7 GB), and GDS. The channels
   between the lanes lose their rows before placement and get them back at the tree stage for the
