@@ -454,3 +454,10 @@ paths into SI pins):
    * - fast
      - -622.0 ps
      - -185.7 ps
+
+The project-level checks on the same configuration: ``antenna`` is N/A for the kit, and
+``frozen``, ``rebuilt`` and ``faults`` have nothing listed. ``levels`` fails because the lane's
+last whole run (r18) is OPEN and some files among its inputs changed since. ``goals`` is open on
+the shrink mix at eight lanes (1,014.8 cycles per 1,000 passes against 1,000), and ``record``
+cannot run, since the top has no row in ``runs/signoff.csv`` yet; both are in
+``signoff/pending``.

@@ -17,8 +17,9 @@ RTL, and r29 takes the top from synthesis to global routing with fixes for them:
   ``ring_rst_q``, -529 ps at FF on r28's global route), unlike ``tck`` into ``clk``. It now has the
   same bound and no hold check.
 
-We ran it with 4 threads (``make -f flow/flow.mk top-grt``, commit c64a765 and the grid of
-9fb01b7).
+We ran it with 4 threads (``make -f flow/flow.mk top-grt``) from commit c64a765 with the grid
+change of 9fb01b7. The global route trials below ran with the settings that each names, committed
+in 6c25295 (M3 alone) and e5cbb2e (overflow allowed in the hook's incremental routes).
 
 Placement and tree
 ------------------
