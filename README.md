@@ -113,14 +113,16 @@ Open (figures in `signoff/pending` and `runs/`):
   and bist the paths into SI pins and into the lanes' `scan_in` pins move no data, and with them
   excepted (false paths of commit c64a765) setup reads -0.9546 ns at SS over 9,816 endpoints, led by
   the recirculation FIFO, whose bus crossing ran 346 um on M3 down a channel, and hold -0.1739 ns
-  in func and -0.3177 ns in shift on the top ring node's `clk` to `ring_clk` copies. Those false
+  in func (the top ring node's frame address) and -0.3177 ns in shift (its `clk` to `ring_clk`
+  copies). Those false
   paths also removed the bound of the chain steps between `clk` and `ring_clk` (`constrained`
   failed), so the committed constraints give the scan data the shift period as a multicycle
   instead, which `signoff --early` on r29's placed database passes; the timing group has not run
   again with them. 15,149 pins exceed the slew limit, and port skew misses at 684 of 2,654 `clk`
   port registers (0.125 ns against 0.047). Hold and slews are not repaired at the top: run r29's
   repair after global routing stopped inside `repair_design` (`runs/r29_top.rst`), and a hold
-  repair trial on r28's global route could not move the ring node's copies with buffers.
+  repair trial on r28's global route had not moved the worst miss (the ring node's copies,
+  -386.7 ps) after 2,956 buffers when it was stopped.
 * The top's first routed database (r26, r24's tree and global route) has no routing violation
   after 14 passes of detailed routing (1 h 46 min at 14 threads, 33.7 GB), and GDS. The channels
   between the lanes lose their rows before placement and get them back at the tree stage for the
