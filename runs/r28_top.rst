@@ -366,7 +366,10 @@ Its buffer ``u_recirc/wire3696`` at (680.1, 66.2) um drives ``u_recirc/wire3695`
 wiring in ``6_final.def``: 345.8 um on M3, 67.4 on M6, 39.7 on M4, 30.1 on M5, 25.9 on M2 and
 6.0 on M7, 514.8 um in all. The crossing ran down the channel between lanes 1 and 2 on M3
 (0.036 kohm/um in the platform's RC table, against 0.0125 on M7), since the router's layer
-assignment prefers the channel's lower layers, with fewer vias, to M7 over the lanes. Run r29
+assignment prefers the channel's lower layers, with fewer vias, to M7 over the lanes. Summed over
+the M3 segments of each net in ``6_final.def`` that lie in a channel within the lane row's height
+(a short scan of the DEF, not kept), 907 nets use M3 there, 284 for more than 100 um and 107 for
+more than 250 um, most of them nets of ``u_recirc``. Run r29
 thins M3 and M5 in the channels (``flow/top/grt_layers.tcl``) and repairs slew and setup on the
 global routes (``flow/top/grt_repair.tcl``).
 
