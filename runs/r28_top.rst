@@ -369,7 +369,7 @@ wiring in ``6_final.def``: 345.8 um on M3, 67.4 on M6, 39.7 on M4, 30.1 on M5, 2
 assignment prefers the channel's lower layers, with fewer vias, to M7 over the lanes. Summed over
 the M3 segments of each net in ``6_final.def`` that lie in a channel within the lane row's height
 (a short scan of the DEF, not kept), 907 nets use M3 there, 284 for more than 100 um and 107 for
-more than 250 um, most of them nets of ``u_recirc``. Run r29
+more than 250 um (88 of these 107 are nets of ``u_recirc``). Run r29
 thins M3 and M5 in the channels (``flow/top/grt_layers.tcl``) and repairs slew and setup on the
 global routes (``flow/top/grt_repair.tcl``).
 
