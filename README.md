@@ -219,8 +219,9 @@ run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routi
 2d12f15), 44.9 minutes on three cores beside a sign-off run of the top and a tree stage
 (commit ecd0644), 30.6 minutes on five cores beside a sign-off run and a global route
 (commit 59125f3), 39.9 minutes on three cores beside the top's detailed route (commit
-93e73c7), 33 minutes on five cores beside sign-off runs of the top (commit afd41a6), and 32
-minutes on five cores beside a sign-off run and a global route (commit e5cbb2e).
+93e73c7), 33 minutes on five cores beside sign-off runs of the top (commit afd41a6), 32
+minutes on five cores beside a sign-off run and a global route (commit e5cbb2e), and 31 minutes
+on seven cores beside a sign-off bench run (commit 10d2a44).
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
