@@ -50,10 +50,13 @@ input_ns = [0.0, 2.0]
 
 # SCAN
 # The lanes' scan_in pins are tied low in the RTL and rewired to the chains with the top's ports. The
-# ports key takes only the top's own ports, so those lane pins stay among the compared points.
+# ports key takes only the top's own ports, so those lane pins are held at the RTL's 0 instead: in
+# functional mode they reach only the SI pins of the lanes' scan flops, which scan_en = 0 deselects
+# (the lane's own equiv check compares its outputs and registers with scan_en = 0 and its scan_in
+# ports free). scripts/check_chains.py traces what drives them in the final netlist.
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 stage = "layout"
 reason = "The RTL declares the scan ports with scan_out tied low. The flow swaps in scan flops at the floorplan and stitches the chains through the lanes, with lockup latches, after global placement."
 
