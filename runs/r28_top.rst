@@ -337,6 +337,24 @@ and gives the same 72 lane ``scan_in`` pins; the gate-level simulation passes:
    OPEN  equiv        5 of 6 items passed, 128 s
    PASS  gatesim      24 of 24 items passed, 434 s
 
+``[[inserted]]`` also takes ``hold``, whose keys may be instance pins. With the lanes' ``scan_in``
+pins held at the RTL's 0 there (commit 484fb1f: in functional mode they reach only the lanes'
+scan flops' SI pins, which ``scan_en`` = 0 deselects), ``equiv`` passes on the same database and
+its ``tool:`` row is gone; ``rtl`` gives the same figures as before, so those pins were not its
+cause:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 84 s
+         note: compared only with scan_en = 0, u_lane*/scan_in* = 0
+   OPEN  rtl          4 of 6 items passed, 206 s
+         fail outputs: 708 of 727 outputs differ from the RTL: egr_tdata[0], ...
+         fail registers: 1470 of 18957 registers' next states differ from the RTL: ...
+
+Listing the 37 RTL registers without a partner under ``[[retimed]]`` (a trial, not committed)
+left 1,463 of 18,930 registers differing, so the cause of ``rtl``'s misses lies elsewhere and
+was not found.
+
 The top's shift-drop analysis (``scripts/shift_drop.py --feed bumps``, every scan flop and every
 lane output switching on the shift edge, 224.9 mW at TT) runs on r28, where the channel cells
 have their rails:

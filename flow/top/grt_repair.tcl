@@ -14,6 +14,11 @@ proc hse_grt_report {label} {
 estimate_parasitics -global_routing
 hse_grt_report "before repair"
 
+# repair_design runs incremental routes of its own, which stop on any overflow unless the router's
+# allow-congestion setting is on; it is a setting of the router, which global_route sets from its own
+# flag, so it is turned on here. On run r29 repair_design stopped that way (GRT-0232) after 74,000
+# iterations, on 4 gcells over by one of a repaired u_recirc net at lane 2's west edge.
+grt::set_allow_congestion 1
 repair_design_helper
 # The incremental routes below may leave overflow, which their congestion reports list for the
 # detailed router. Without -allow_congestion the first trial of run r29 stopped here (GRT-0232) on

@@ -150,12 +150,11 @@ Open (figures in `signoff/pending` and `runs/`):
   (`HSE_HOLD_REPAIR = 0`) until the paths are understood. r27's tree database has its channel
   cells connected (`check_power_grid`: all shapes on VDD and VSS connected) and a tap cell in each
   of the 6,240 restored rows.
-* The top's `equiv` check cannot leave out the lanes' `scan_in` pins, which the top's stitching
-  rewires: `[[inserted]]` takes only the top's own ports (a pending row marked `tool:`), so 72 of
-  5,748 lane inputs differ while outputs, registers, clocks and resets equal the synthesized
-  netlist. `scripts/check_chains.py` stands in for those pins. The top's `rtl` check finds 708
-  outputs and 1,436 registers different through 39 RTL registers that synthesis merged or renamed,
-  as at the lane.
+* The top's `equiv` check passes on r28 with the lanes' `scan_in` pins, which the top's stitching
+  rewires, held at the RTL's 0 (`[[inserted]]` `hold`); `scripts/check_chains.py` traces what
+  drives them. The top's `rtl` check finds 708 outputs and 1,470 registers different through 37
+  RTL registers without a partner in the final netlist (r28); listing those under `[[retimed]]`
+  in a trial left 1,463 different, so the cause was not found.
 * The lane's detailed route needs about 40 GB (r18: 39.6 GB), most of the machine, so it runs alone.
 * The post-route ECO stage (`HSE_ECO=1`, `flow/scripts/eco.tcl` and `eco_route.tcl`) repaired the
   routed lane's timing but its detailed route needs more than the machine's 47 GB, so it is off.
