@@ -115,6 +115,28 @@ What r29 shows and what it leaves
   layer is free; its pins were not read.
 * r29 was not routed in detail, and its global-route database was not written.
 
+Shift drop on the tree database
+-------------------------------
+
+r29 has no routed database, but its grid is complete from the floorplan on, so the top's
+shift-drop analysis (``scripts/shift_drop.py --feed bumps``, the same settings as ``make signoff``
+uses on r28) was run on r29's tree database ``4_cts.odb``, with placement parasitics for the
+cells' loads (the routed r28 used extracted ones):
+
+.. code-block:: text
+
+   hse_top from .../top29/results/asap7/hse_top/base/4_cts.odb
+     corner TT at 0.700 V, shift clocks clk 10 ns, ring_clk 10 ns, tck 20 ns, parasitics from placement
+     shift power 234.200 mW (27.200 mW from Liberty, 207.000 mW added)
+     note: 3904 supply pins of cells added after the floorplan were on no net, and global_connect joined them in the session
+   PASS: VDD worst drop 12.079 mV, 1.726% of 0.700 V (limit 1.8%, 12.60 mV)
+   PASS: VSS worst drop 12.075 mV, 1.725% of 0.700 V (limit 1.8%, 12.60 mV)
+
+With the edge rows' rails joined to the straps (``flow/top/pdn.tcl``), VSS falls from r28's
+4.050% to 1.725% and both rails pass, by 0.07 points. This is a reading before routing: the
+routed database and sign-off's own ``ir`` check (func, which read 22.758% on VSS for r28) have
+not been run on this grid.
+
 Hold repair trial
 -----------------
 
