@@ -94,3 +94,27 @@ Own checks on the final netlist and database
      - CHAIN SIM PASS: 12 chains
    * - ``scripts/shift_drop.py`` (shift, pins as feeds)
      - VDD 0.356%, VSS 0.315% against 0.6%
+
+Whole sign-off again, with the current bench
+--------------------------------------------
+
+The top's ``levels`` check found files among the lane run's inputs changed since that run (the
+top's RTL, which the bench elaborates around the lane). The lane's database, netlist and views
+are r18's; a whole run with ``--record`` (``signoff run signoff/hse_lane.toml -j 8 --record``,
+commit 484fb1f's configuration and bench) ends as before, with every check run:
+
+.. code-block:: text
+
+   OPEN  slack        68 of 72 items passed, 776 s
+         fail setup/func/SS: -0.12602 ns ... u_shift_bank/stage_shift[5]$_DFFE_PP_/QN to u_shift_bank/shift_data[371]$_DFFE_PP_/D; 1674 of 27462 endpoints miss
+         fail hold/shift/FF: -0.028361 ns ... ring_rst to u_ring_node/u_to_clk/stage1[0]$_DFF_P_/D; 1 of 40668 endpoints miss
+   PASS  mutants      2 of 2 items passed, 1771 s
+   PASS  routing      6 of 6 items passed, 1859 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hse_lane (not signed off): 22 passed; open: size, rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The bench's figures in ``runs/signoff.csv`` move with the bench (grow 1,379 and shrink 1,353
+cycles per 1,000 passes, from 1,359 and 1,357) and the power estimate with its activity (69.049
+mW, from 69.284). A first attempt in the same session stopped in ``routing`` (the router's
+process was killed by the kernel's out-of-memory killer at 16 GB, beside a global route of the
+top and a shift-drop analysis) and was run again alone.
