@@ -101,6 +101,34 @@ incremental route that fails is the one that ``repair_design`` runs itself with 
 parasitics, which the hook's ``-allow_congestion`` does not reach. The overflow is again four
 gcells of ``u_recirc/net3654`` at (616.17 to 618.45, 204.06 to 204.63) um.
 
+Global route, fourth trial
+--------------------------
+
+The router's allow-congestion setting is the router's own, which ``global_route`` sets from its
+flag on every call, and the incremental routes that ``repair_design`` runs itself read it from
+there. ``flow/top/grt_repair.tcl`` now turns it on (``grt::set_allow_congestion 1``) before
+``repair_design``. The fourth trial ran the flow's target on r29's tree database as the third did
+(4 threads, ``make -C $FLOW_HOME ... do-5_1_grt``). The route repeated the earlier figures exactly
+(0 overflow after 13 extra rounds, 3,408,961 um, -570.93 ps before repair), and ``repair_design``
+went past the point where the third trial stopped:
+
+.. code-block:: text
+
+   repair_design -verbose
+   Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+       74000 |     +0.2% |     361 |    1534 |           945 |     46680
+       75000 |     +0.2% |     366 |    1736 |          1114 |     45680
+       ...
+       80000 |     +0.2% |     396 |    1955 |          1273 |     40680
+   Command terminated by signal 15
+   Elapsed time: 2:17:06[h:]min:sec. ... Peak memory: 11917928KB.
+
+Up to 74,000 nets it had repaired about 1,500 nets a minute; from there on, about 100 a minute,
+so the 40,680 nets left would have taken several hours more. It was stopped, to leave the memory to
+a sign-off run of r28, before its setup repair and without writing a database. The slowdown was
+not traced; the nets left are those that the first trials never reached, and after 74,000 the
+resizer's own incremental routes now run with overflow allowed instead of stopping.
+
 What r29 shows and what it leaves
 ---------------------------------
 
@@ -108,11 +136,11 @@ What r29 shows and what it leaves
   (r28: 18 with the same reserve), 3,408,961 um of wire (r28: 3,406,035), setup -570.93 ps before
   any repair (r28's stage report: -566.96 ps). Whether the crossings now run on M5 and M7 was not
   read from the guides.
-* The repair after global routing does not finish at the top as written. The next attempt must
-  either give the first global route ``-allow_congestion`` (whether the router keeps that setting
-  for the resizer's own incremental routes was not tried) or find why a repaired net of
-  ``u_recirc`` must run horizontally over lane 2's edge in the fence band, where no horizontal
-  layer is free; its pins were not read.
+* The repair after global routing does not finish at the top as written. With the router's
+  allow-congestion setting on (fourth trial) it no longer stops, but after 74,000 of about 121,000
+  nets it slowed to about 100 nets a minute and was stopped. Why a repaired net of ``u_recirc``
+  must run horizontally over lane 2's edge in the fence band, where no horizontal layer is free,
+  was not read from its pins.
 * r29 was not routed in detail, and its global-route database was not written.
 
 Shift drop on the tree database
