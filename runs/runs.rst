@@ -307,7 +307,7 @@ Runs
      - r28_top.rst
    * - r29
      - hse_top
-     - r28 with M3 thinned in the lane row's channels, repair of slew and setup after global routing, the edge rows' rails, tck to ring_clk without hold; placement, tree, global route; the repair after it stopped twice (GRT-0232 in repair_design's incremental route)
+     - r28 with M3 thinned in the lane row's channels, repair of slew and setup after global routing, the edge rows' rails, tck to ring_clk without hold; placement, tree, global route; the repair after it stopped twice (GRT-0232 in repair_design's incremental route), then, with overflow allowed there, slowed to about 100 nets a minute after 74,000 and was stopped; shift drop on the tree database passes (VDD 1.726%, VSS 1.725%)
      - -388.36 placed; -317.2 after the tree's setup repair; -570.93 at global route before repair
      - -63.5 placed; -46.0 after the tree's setup repair
      - not repaired; a repair trial on r28's global route left -386.7 after 2,956 buffers (stopped)
