@@ -482,3 +482,75 @@ last whole run (r18) is OPEN and some files among its inputs changed since. ``go
 the shrink mix at eight lanes (1,014.8 cycles per 1,000 passes against 1,000), and ``record``
 cannot run, since the top has no row in ``runs/signoff.csv`` yet; both are in
 ``signoff/pending``.
+
+Whole sign-off run
+------------------
+
+With the lane's whole run repeated on the current bench (``runs/r18_lane_route.rst``), the top
+had its first whole run that reached its end: ``signoff run signoff/hse_top.toml -j 8 --record``
+on r28's database with the configuration, constraints and bench of commit 484fb1f (the committed
+scan-data multicycles, the lanes' ``scan_in`` pins held in ``equiv``), 3 h 0 min at 8 jobs, its
+``signoff`` process at up to 27.8 GB:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 35 s
+   PASS  design       14 of 14 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 141 s
+   PASS  bench        17 of 17 items passed, 164 s
+   PASS  coverage     3 of 3 items passed, 403 s
+   PASS  gatesim      24 of 24 items passed, 694 s
+   OPEN  mutants      1 of 2 items passed, 956 s
+   OPEN  rtl          4 of 6 items passed, 1023 s
+   PASS  placement    4 of 4 items passed, 1322 s
+   PASS  crossings    18 of 18 items passed, 1737 s
+   PASS  lvs          7 of 7 items passed, 2647 s
+   PASS  grid         7 of 7 items passed, 3726 s
+   PASS  power        5 of 5 items passed, 3850 s
+   PASS  parasitics   3 of 3 items passed, 4511 s
+   OPEN  electrical   1 of 25 items passed, 4513 s
+   OPEN  slack        62 of 84 items passed, 4516 s
+         fail setup/func/SS: -0.95455 ns (at least 0), u_recirc/bus_segment[238]$_DFF_P_/QN to u_recirc/fifo[7][238]$_DFFE_PP_/D; 9816 of 43539 endpoints miss, by 1814 ns in all
+         fail output_setup/func/SS: -0.22897 ns (at least 0), u_egress_merge/_105774_/QN to egr_tdata[331]; 294 of 727 endpoints miss
+         fail hold/func/SS: -0.2634 ns (at least 0), u_ring_node/frame_addr[5]$_DFFE_PP_/QN to u_ring_node/ring_cfg[0]$_SDFFE_PP1P_/SI; 1949 of 43527 endpoints miss
+         fail hold/shift/SS: -0.31766 ns (at least 0), u_ring_node/stat_hold[263]$_DFFE_PP_/QN to u_ring_node/stat_copy[263]$_SDFFE_PP0P_/D; 2179 of 62318 endpoints miss
+   PASS  corners      17 of 17 items passed, 4516 s
+   PASS  macros       7 of 7 items passed, 6782 s
+   OPEN  drc          3 of 4 items passed, 6818 s
+         fail rule/V5.M5.EN.1: 2 of 'Min. enclosure of V5 by M5 on at least two opposite sides : 11nm' at (1487.00, 202.86) in hse_top, (1487.05, 202.47) in hse_top
+   OPEN  clocks       30 of 44 items passed, 8547 s
+   PASS  constrained  33 of 33 items passed, 8547 s
+   PASS  exceptions   3 of 3 items passed, 8547 s
+   OPEN  sdc          38 of 40 items passed, 8548 s
+   OPEN  ir           0 of 2 items passed, 8939 s
+         fail drop/VDD: 3.657 % (at most 1.8), 25.6 mV at u_lane[1].u_lane (543.834, 219.597)
+         fail drop/VSS: 22.756 % (at most 1.8), 159 mV at wire5836 (549.234, 374.76)
+   PASS  routing      6 of 6 items passed, 10778 s
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail hse_lane: build/signoff/hse_lane/report.json says OPEN
+   OPEN  goals        2 of 3 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row hse_top:record: remove the row
+   SIGNOFF FAIL hse_top (not signed off): 18 passed; failed: record; open: mutants, size, rtl, ir, drc, slack, clocks, electrical, sdc, levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The one failure is the pending row that said the top had no recorded run: this run wrote its 19
+figures to ``runs/signoff.csv``, so that row is removed (commit d404360) and every other miss is
+on a pending row. The run was not repeated after that, so no whole run with the current pending
+list has ended OPEN yet. With the multicycles in place of the false paths, ``constrained`` and
+``exceptions`` pass; setup is as before, and hold in func and capture now reads -0.2634 ns on a
+chain step into an SI pin of the ring node, which the false paths had left unchecked. Flat timing
+(``scripts/flat_timing.py`` on this run's netlists and parasitics, committed constraints) agrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - slow
+     - -954.6 ps (``u_recirc/fifo``)
+     - -263.4 ps (``u_ring_node/frame_addr`` into ``ring_cfg`` SI)
+   * - fast
+     - -622.0 ps
+     - -231.7 ps
