@@ -489,8 +489,8 @@ Whole sign-off run
 With the lane's whole run repeated on the current bench (``runs/r18_lane_route.rst``), the top
 had its first whole run that reached its end: ``signoff run signoff/hse_top.toml -j 8 --record``
 on r28's database with the configuration, constraints and bench of commit 484fb1f (the committed
-scan-data multicycles, the lanes' ``scan_in`` pins held in ``equiv``), 3 h 0 min at 8 jobs, its
-``signoff`` process at up to 27.8 GB:
+scan-data multicycles, the lanes' ``scan_in`` pins held in ``equiv``), 2 h 59 min at 8 jobs (its
+``signoff`` process held 27.8 GB at one reading):
 
 .. code-block:: text
 

@@ -47,13 +47,13 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,379 | bench, `test=workload` |
 | shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,353 (missed by 1.5%) | bench, `test=shrink` |
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | top: 25 of 30 (open, five survivors that no legal stimulus reaches), 17 of 20 in control; lane: 29 of 30, 20 of 20 in control (25 of 30 in r18, before the bench runs added since) | bench (fn29), r18 |
+| mutants | 26 of 30, 14 of 20 in control | top: 25 of 30 (open, five survivors that no legal stimulus reaches), 17 of 20 in control; lane: 29 of 30, 20 of 20 in control in the lane's whole sign-off run of commit 484fb1f (25 of 30 in r18, before the bench runs added since) | bench (fn29), lane sign-off (484fb1f) |
 | coverage | 90% of lines and branches | 99.33% lines, 98.68% branches | bench (fn28b) |
 | lane utilization | 54% | 54.0% placed (r02); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 11.5% in its final netlist (`scripts/check_slvt.py`) | r04, r28 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r28 |
-| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top func: sign-off `ir` on r28 reads VDD 3.669% and VSS 22.758%; top shift (`scripts/shift_drop.py`, 224.9 mW): VDD 1.711%, VSS 4.050%. The VSS misses lie on the first row above the lanes, whose VSS rail had no via to the straps (fixed in `flow/top/pdn.tcl` from r29 on) | r18, r28 |
+| static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top func: sign-off `ir` on r28 reads VDD 3.669% and VSS 22.758%; top shift (`scripts/shift_drop.py`, 224.9 mW): VDD 1.711%, VSS 4.050%. The VSS misses lie on the first row above the lanes, whose VSS rail had no via to the straps (fixed in `flow/top/pdn.tcl` from r29 on); on r29's tree database (not routed, placement parasitics) the shift analysis reads VDD 1.726% and VSS 1.725% (both pass) | r18, r28, r29 |
 | scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database (r18); top 8 chains of 12,249 flops each with 73 lockups, stitched lanes first; chain file agrees with r28's routed database (`scripts/check_chains.py`) | r18, r28 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
@@ -111,18 +111,20 @@ Open (figures in `signoff/pending` and `runs/`):
   `ir` and the shift-drop analysis miss on the first row above the lanes, whose VSS rail had no
   via (fixed in `flow/top/pdn.tcl`); `levels` fails because the lane's own run is OPEN. In func
   and bist the paths into SI pins and into the lanes' `scan_in` pins move no data, and with them
-  excepted (false paths of commit c64a765) setup reads -0.9546 ns at SS over 9,816 endpoints, led by
-  the recirculation FIFO, whose bus crossing ran 346 um on M3 down a channel, and hold -0.1739 ns
-  in func (the top ring node's frame address) and -0.3177 ns in shift (its `clk` to `ring_clk`
-  copies). Those false
+  excepted (false paths of commit c64a765) setup read -0.9546 ns at SS over 9,816 endpoints, led by
+  the recirculation FIFO, whose bus crossing ran 346 um on M3 down a channel. Those false
   paths also removed the bound of the chain steps between `clk` and `ring_clk` (`constrained`
   failed), so the committed constraints give the scan data the shift period as a multicycle
-  instead, which `signoff --early` on r29's placed database passes; the timing group has not run
-  again with them. 15,149 pins exceed the slew limit, and port skew misses at 684 of 2,654 `clk`
+  instead. The top's first whole sign-off run (commit 484fb1f, on r28) times them so:
+  `constrained` and `exceptions` pass, setup is unchanged at -0.95455 ns at SS in func and bist,
+  and hold reads -0.2634 ns in func and capture (the ring node's frame address into the next
+  chain flop's SI, 1,949 endpoints at SS) and -0.3177 ns in shift (the ring node's `clk` to
+  `ring_clk` copies). 15,149 pins exceed the slew limit, and port skew misses at 684 of 2,654 `clk`
   port registers (0.125 ns against 0.047). Hold and slews are not repaired at the top: run r29's
-  repair after global routing stopped inside `repair_design` (`runs/r29_top.rst`), and a hold
-  repair trial on r28's global route had not moved the worst miss (the ring node's copies,
-  -386.7 ps) after 2,956 buffers when it was stopped.
+  repair after global routing stopped inside `repair_design` twice, and with overflow allowed in
+  its own routes it slowed to about 100 nets a minute after 74,000 of about 121,000 and was stopped
+  (`runs/r29_top.rst`); a hold repair trial on r28's global route had not moved the worst miss (the
+  ring node's copies, -386.7 ps) after 2,956 buffers when it was stopped.
 * The top's first routed database (r26, r24's tree and global route) has no routing violation
   after 14 passes of detailed routing (1 h 46 min at 14 threads, 33.7 GB), and GDS. The channels
   between the lanes lose their rows before placement and get them back at the tree stage for the
@@ -219,8 +221,10 @@ run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routi
 (commit ecd0644), 30.6 minutes on five cores beside a sign-off run and a global route
 (commit 59125f3), 39.9 minutes on three cores beside the top's detailed route (commit
 93e73c7), 33 minutes on five cores beside sign-off runs of the top (commit afd41a6), 32
-minutes on five cores beside a sign-off run and a global route (commit e5cbb2e), and 31 minutes
-on seven cores beside a sign-off bench run (commit 10d2a44).
+minutes on five cores beside a sign-off run and a global route (commit e5cbb2e), 31 minutes
+on seven cores beside a sign-off bench run (commit 10d2a44), and 31 minutes on four cores beside
+a sign-off run of the lane and a global route of the top (commit 75138a8). `.ci/run` prints the
+free disk first and stops under 4 GB: a CI run once failed at the lane's `write_db` on a full disk.
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
