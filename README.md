@@ -16,19 +16,22 @@ March C- BIST on all macros (24 at six lanes). The levels are `hse_lane` (harden
 
 **Status: not signed off.** RTL, testbench, model, constraints, scan stitching and the flow stages
 to GDS are in place at both levels. The lane of the current flow has been routed with no violation,
-finished to GDS with its views and run through `signoff` whole (r18): with the mutants brought to
-the bar by later bench changes it ends `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open:
-size, rtl, slack, clocks, electrical`. The top was first routed without a routing violation and
+finished to GDS with its views and run through `signoff` whole (r18), and again whole with the
+current bench (commit 484fb1f): `SIGNOFF OPEN hse_lane (not signed off): 22 passed; open: size,
+rtl, slack, clocks, electrical`, its mutants passing at 29 of 30. The top was first routed without a routing violation and
 written to GDS in r26, whose sign-off runs found setup missed by 1.29 ns at SS and the channel
 cells without supply rails or taps. Since then every path across the strip has a register stage,
 the recirculation grant stands in the south band, and the egress merge's side queues are rings
 (`doc/plan.rst`, changes after the freeze): the top now places at -388.36 ps (r27: -845.89 ps) and
 is -317.2 ps after the tree's setup repair. Run r28 routed it without a violation to GDS with the
-channel rails and taps, and every check of `signoff` has now run on it, in groups with `--only`:
-placement, grid, macros, routing, lvs, power, structure, crossings, gatesim, parasitics and
-corners pass, and `drc`, run to its end at the top for the first time, finds two vias of the grid
-at the core's east edge (V5.M5.EN.1). Setup, hold, slews, clock and port skew, drop and size miss
-(see below), with hold and slews not repaired at the top. Run r29 takes the fixes that r28's
+channel rails and taps, and the top's first whole `signoff` run to reach its end ran on it (commit
+484fb1f, `runs/r28_top.rst`): design, structure, equiv, bench, coverage, gatesim, placement,
+crossings, lvs, grid, power, parasitics, corners, macros, constrained, exceptions and routing pass
+(18 checks); `drc` finds two vias of the grid at the core's east edge (V5.M5.EN.1); setup, hold,
+slews, clock and port skew, drop, size, mutants, rtl, levels and the eight-lane shrink goal miss
+(see below), with hold and slews not repaired at the top. Its verdict was FAIL on one stale
+pending row (the top had no recorded run), which the run's own record made void and which is
+removed; the run was not repeated after that. Run r29 takes the fixes that r28's
 reports called for (the lane row's channels, a repair after global routing, the edge rows'
 rails) to global routing (`runs/r29_top.rst`). The RTL is frozen, with the later changes argued
 in the specification. The design is four to five times the planned size. The open items are
@@ -41,7 +44,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's sign-off after routing, with the scan data excepted in func and bist: setup -0.9546 ns, hold -0.1739 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29 |
+| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's whole sign-off after routing (484fb1f, scan data as a multicycle in func and bist): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,379 | bench, `test=workload` |
