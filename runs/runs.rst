@@ -297,10 +297,10 @@ Runs
      - r28_top.rst
    * - r28
      - hse_top
-     - the r28a fixes, the egress merge's side rings, lanes first in each chain; placement, tree (no hold repair), global route (stopped in round 15, then converged with 15% held back on the horizontal layers), detailed route (12 threads), fill, final report, GDS
-     - -388.36 placed; -317.2 after the tree's setup repair; -566.96 in the global route report
-     - -63.5 placed; -46.0 after the tree's setup repair
-     - not repaired: -529.0 at FF on the global-route database (flow constraints)
+     - the r28a fixes, the egress merge's side rings, lanes first in each chain; placement, tree (no hold repair), global route (stopped in round 15, then converged with 15% held back on the horizontal layers), detailed route (12 threads), fill, final report, GDS; whole sign-off run of 484fb1f (18 passed, the rest on pending rows)
+     - -388.36 placed; -317.2 after the tree's setup repair; -566.96 in the global route report; -954.55 in the whole sign-off run
+     - -63.5 placed; -46.0 after the tree's setup repair; -1,814 in the whole sign-off run
+     - not repaired: -529.0 at FF on the global-route database (flow constraints); whole sign-off run -263.4 in func, -317.7 in shift
      - 1,809, 453, 526 after rounds 5, 10, 15 (stopped); 0 after 18 rounds with the smaller reserve
      - 0 after 15 passes of detailed routing (2 h 37 min); sign-off drc: 2 markers (V5.M5.EN.1) in 1,282 of 6,407 windows
      - 240,445 um2 placed, 38% (3_5_place_dp.log)
