@@ -554,3 +554,14 @@ chain step into an SI pin of the ring node, which the false paths had left unche
    * - fast
      - -622.0 ps
      - -231.7 ps
+
+The new hold miss in func and capture is a skew inside ``ring_clk``, not a crossing. Both ends
+of the worst path are ``ring_clk`` registers of the top ring node (``timing/func/SS/hold.rpt`` of
+the whole run): the launching ``frame_addr[5]`` is clocked at 0.910 ns through
+``clkbuf_leaf_0_ring_clk_regs``, the capturing ``ring_cfg[0]`` at 1.303 ns through
+``clkbuf_leaf_14_ring_clk_regs``, whose branch carries four long-wire buffers after the tree's
+fourth level (``max_length12365``, ``wire12363`` to ``wire12361``, 0.352 ns from
+``clkbuf_1_1_3_ring_clk_regs`` to the leaf, against 0.113 ns on the launching side). That late
+leaf is also the ``ring_clk`` port-skew miss (``ring_cfg[5]`` at 1.225 ns against a mean of
+0.997 ns at SS). The long-wire buffers come after the tree is built, so the builder did not
+balance them; where that leaf's registers sit against the rest of the ring node's was not read.
