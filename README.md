@@ -225,8 +225,9 @@ run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routi
 (commit 59125f3), 39.9 minutes on three cores beside the top's detailed route (commit
 93e73c7), 33 minutes on five cores beside sign-off runs of the top (commit afd41a6), 32
 minutes on five cores beside a sign-off run and a global route (commit e5cbb2e), 31 minutes
-on seven cores beside a sign-off bench run (commit 10d2a44), and 31 minutes on four cores beside
-a sign-off run of the lane and a global route of the top (commit 75138a8). `.ci/run` prints the
+on seven cores beside a sign-off bench run (commit 10d2a44), 31 minutes on four cores beside
+a sign-off run of the lane and a global route of the top (commit 75138a8), and 28 minutes on six
+cores of an otherwise idle machine (commit d404360). `.ci/run` prints the
 free disk first and stops under 4 GB: a CI run once failed at the lane's `write_db` on a full disk.
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
