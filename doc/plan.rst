@@ -435,14 +435,16 @@ crossings. ``tck`` is asynchronous in every mode. The TAP is not scanned, since 
 holds the mode while the chains shift. One SDC set is written per mode, and case
 analysis on the TAP mode outputs selects it.
 
-Placement and repair run on one implementation SDC (``flow.sdc``) that leaves the
-TAP mode and ``scan_en`` free and times every mode at the functional clocks. Two
-kinds of path in it exist only in the scan modes, where ``clk`` runs at 10 ns:
-``scan_en`` to every scan flop, clock gate and lane pin across the strip, and the
-reset synchronizer's scan bypass from ``rst_n`` to the first distribution
-registers. Both get ten ``clk`` periods (9.43 ns) for setup, with hold on the
-launching edge, and ``scan_en`` gets the tester's input delay of 4 ns, so the
-bound stays tighter than that of shift mode. The mode SDCs time both at their
+Placement and repair run on one implementation SDC (``flow.sdc``) at each level,
+which leaves the TAP mode and ``scan_en`` free and times every mode at the
+functional clocks. Two kinds of path in it exist only in the scan modes, where
+``clk`` runs at 10 ns: ``scan_en`` and the chain ports to every scan flop, clock
+gate and lane pin, and, at the top, the reset synchronizer's scan bypass from
+``rst_n`` to the first distribution registers. Both get ten ``clk`` periods
+(9.43 ns) for setup, with hold on the launching edge, and the scan inputs get the
+tester's input delay of 4 ns, so the bound stays tighter than that of shift mode.
+Until run r30 the lane's ``flow.sdc`` timed ``scan_en`` at 943 ps with the 40%
+port budget, and its 13,700 SE pins set the placed lane's worst slack. The mode SDCs time both at their
 real periods. The lane's timing views carry no slew limit on their pins, so every
 SDC applies the library's 320 ps to the whole design, and the resizer buffers the
 nets into the lanes.
@@ -727,6 +729,21 @@ hundreds of overflowing gcells over the lanes). The top's global routing is give
 M8 as its highest layer with no capacity on it (``flow/top/fastroute.tcl``), so no
 signal is put on M8 and M7 over the lanes keeps its tracks; detailed routing stays
 on M2 to M7. Global routing then ended without overflow (run r22).
+
+Repeaters
+~~~~~~~~~
+
+Long nets are buffered every 100 um at both levels, once after global placement
+(``flow/scripts/place_repair.tcl``) and, at the top, again after global routing.
+The placement estimate gives a wire 32.3 ohm and 0.173 fF a micron, so a segment's
+own delay grows with the square of its length while the slew that the timer sees
+at its end stays low. The resizer's default limit is set by slew (151 um at the
+top), and the stock repair left segments of 300 um and more, each of which took
+about 350 ps on run r28's top. A repeater adds about 25 ps besides its load (a
+BUFx4f at SS with a 20 ps input slew), so the delay per micron is least near
+sqrt(2 x 25 / (32.3 x 0.173e-3)) = 95 um. We use 100 um. On run r29's placement,
+100 um and the setup repair that follows it gave a worst slack of -54.4 ps, and
+160 um gave -71.2 ps.
 
 Power grid and IR drop
 ----------------------

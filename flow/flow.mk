@@ -49,7 +49,8 @@ lane-floorplan: lane-synth
 
 lane-place: lane-floorplan
 	$(HSE_STAGE) --hash $(LANE_STATE)/place.sha256 --after $(LANE_STATE)/floorplan.sha256 \
-	  --result $(LANE_RESULTS)/3_place.odb --inputs $(HSE_PLACE_SCRIPTS) $(LANE_CONFIG) \
+	  --result $(LANE_RESULTS)/3_place.odb --inputs $(HSE_PLACE_SCRIPTS) $(HSE_ROOT)/flow/scripts/place_repair.tcl \
+	    $(LANE_CONFIG) \
 	  --clean clean_place --targets do-place --make $(LANE_ORFS)
 	ln -sf $(LANE_RESULTS)/3_place.odb $(LANE_WORK)/placed.odb
 
@@ -140,7 +141,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/hse_top/$(TOP_VARIANT)
 TOP_SDC = $(TOP_STATE)/hse_top.sdc
 TOP_CONFIG = $(HSE_ROOT)/flow/top/config.mk
 TOP_FLOORPLAN_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,pins.tcl lanes.tcl pdn.tcl pdn_post.tcl fastroute.tcl)
-TOP_PLACE_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,evict.tcl resize.tcl ports.tcl fanout.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,evict.tcl resize.tcl ports.tcl fanout.tcl) \
+  $(HSE_ROOT)/flow/scripts/place_repair.tcl
 TOP_CTS_SCRIPTS = $(addprefix $(HSE_ROOT)/flow/top/,clock.tcl evict.tcl)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(HSE_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \

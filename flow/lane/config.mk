@@ -43,6 +43,10 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 # Chains are stitched by location after a coarse placement, so the real placement sees the chain nets.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSE_FLOW_DIR)/scripts/scan_stitch.tcl
+# Setup is repaired before legalization, with long nets buffered every 100 um as at the top (see
+# flow/top/config.mk for the spacing).
+export POST_RESIZE_TCL = $(HSE_FLOW_DIR)/scripts/place_repair.tcl
+export HSE_MAX_WIRE_LENGTH = 100
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1

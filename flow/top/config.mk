@@ -71,6 +71,12 @@ export PRE_DETAIL_PLACE_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 # Port buffers return to their pins, and nets that span the strip with hundreds of loads (scan_en)
 # get a buffer tree, before repair_design.
 export PRE_RESIZE_TCL = $(HSE_FLOW_DIR)/top/resize.tcl
+# Long nets are buffered again every 100 um and setup is repaired before legalization. With the
+# estimate's wire (32.3 ohm and 0.173 fF a micron) and about 25 ps in a repeater besides its load, a
+# segment's delay per micron is least near sqrt(2 x 25 / (32.3 x 0.173e-3)) = 95 um. On r29's placement
+# 100 um and the setup repair gave -54.4 ps, 160 um gave -71.2 ps (runs/r30_top.rst).
+export POST_RESIZE_TCL = $(HSE_FLOW_DIR)/scripts/place_repair.tcl
+export HSE_MAX_WIRE_LENGTH = 100
 # Chains are stitched by location after a coarse placement; each lane chain counts by the lane's own
 # chain file.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSE_FLOW_DIR)/scripts/scan_stitch.tcl

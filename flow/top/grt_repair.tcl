@@ -19,7 +19,8 @@ hse_grt_report "before repair"
 # flag, so it is turned on here. On run r29 repair_design stopped that way (GRT-0232) after 74,000
 # iterations, on 4 gcells over by one of a repaired u_recirc net at lane 2's west edge.
 grt::set_allow_congestion 1
-repair_design_helper
+# Long nets keep the repeater spacing that placement gave them (place_repair.tcl).
+repair_design -max_wire_length $::env(HSE_MAX_WIRE_LENGTH) -verbose
 # The incremental routes below may leave overflow, which their congestion reports list for the
 # detailed router. Without -allow_congestion the first trial of run r29 stopped here (GRT-0232) on
 # one repaired net of u_recirc that met lane 2's west edge at the fence band, 4 gcells over by one.

@@ -1,0 +1,68 @@
+Run r31: the lane's placement with the scan ports at the shift period
+=====================================================================
+
+The placed lane of the current flow (r18's placement, ``3_detailed_place.rpt``) read a worst
+slack of -237.15 ps and a TNS of -580.2 ns at SS. Every one of its worst endpoints was an SE pin:
+
+.. code-block:: text
+
+   -237.2    60 u_builder/b1_select[*][*]$_SDFFCE_PP0P_/SE
+   -236.5   330 u_lane_in/hold_data[*][*]$_DFF_P_/SE
+   -233.4   117 u_lane_in/beat_data[*]$_SDFFCE_PP0P_/SE
+   ...
+   Startpoint: scan_en (input port clocked by clk)
+                      377.2  377.2 ^ input external delay
+     49   59.6  157.6  132.5  967.4 ^ place21413/Y (BUFx5_ASAP7_75t_L)
+               152.1   20.0 1096.0 ^ u_builder/b1_select[5][37]$_SDFFCE_PP0P_/SE
+
+The lane's ``flow.sdc`` timed ``scan_en`` and the chain ports at the functional clock with the
+40% port budget, so ``scan_en`` had 538 ps to reach 13,700 SE pins. No sign-off mode asks for
+that: func, bist and capture hold ``scan_en`` low by case analysis, and shift times it at 10 ns.
+The top's ``flow.sdc`` already gave these paths the shift mode's port delays and ten clk periods.
+A probe on the same database with the scan ports' paths cut (probe only, not a flow setting) read
+-73.81 ps (TNS -3.0 ns), led by the SRAM write data (``u_skid/u_sram_s0_even/u_macro/wd_in``).
+
+Changes
+-------
+
+* ``constraints/hse_lane/flow.sdc`` takes the top's scan-only exceptions, each with its reason.
+  ``shift.sdc`` still times the scan ports at their real period, and the mode SDCs are unchanged.
+* The lane takes ``flow/scripts/place_repair.tcl`` as the top does (``runs/r30_top.rst``).
+
+Run
+---
+
+``make -f flow/flow.mk lane-place`` from synthesis (3 threads on cores 12 to 14, beside r30):
+
+.. code-block:: text
+
+   [INFO RSZ-0037] Found 704 long wires.
+   [INFO RSZ-0038] Inserted 704 buffers in 704 nets.
+   [INFO RSZ-0099] Repairing 171 out of 171 (100.00%) violating endpoints...
+   worst slack max 7.47
+   tns max 0.00
+   Design area 19796 um^2 55% utilization.
+   wns max 0.00      tns max 0.00      (3_detailed_place.rpt)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18's placement
+     - r31
+   * - setup WNS at SS, placed (flow constraints)
+     - -237.15 ps (``scan_en`` to SE)
+     - met (0.00 in the stage report, +7.47 ps before legalization)
+   * - TNS
+     - -580.2 ns
+     - 0
+   * - utilization
+     - 54%
+     - 55%
+
+``signoff run signoff/hse_lane.toml --early`` on r31's placed database passes (lock, placement,
+exceptions, constrained, sdc; 6 minutes at 3 threads).
+
+r31 was not taken past placement: the lane's detailed route needs about 38 GB and three hours,
+which this session gave to the top. The lane that the top integrates and that sign-off reads is
+still r18's.
