@@ -63,6 +63,29 @@ Run
 ``signoff run signoff/hse_lane.toml --early`` on r31's placed database passes (lock, placement,
 exceptions, constrained, sdc; 6 minutes at 3 threads).
 
-r31 was not taken past placement: the lane's detailed route needs about 38 GB and three hours,
-which this session gave to the top. The lane that the top integrates and that sign-off reads is
-still r18's.
+Tree and global route
+---------------------
+
+The same settings then took r31 through the tree and global routing (``make -f flow/flow.mk
+lane-grt``, 3 threads, 46 minutes for the global route stage):
+
+.. code-block:: text
+
+   final | ... |  -26.987 |  -55.6 | -1998.9 | 295 | u_skid/u_sram_s0_even/u_macro/wd_in[205]   (tree, setup repair)
+   final |   0 | 433 |  0 | +2.9% | -35.303 | -1358.061 | u_ring_node/cfg[374]$_SDFFE_PP0P_/D     (tree, hold repair)
+   Total          4124496       2008594           48.70%             0 /  0 /  0
+   final | ... |  -28.612 |  -28.6 |  -183.1 |  26 | u_skid/u_sram_s0_even/u_macro/wd_in[226]   (global route, setup)
+   [INFO RSZ-0032] Inserted 276 hold buffers.
+   final |   1 | 276 |  0 | +0.5% | -17.425 | -17.425 | u_ring_node/u_to_clk/stage1[0]$_DFF_P_/D
+   wns max -31.57      tns max -4367.55      (5_global_route.rpt)
+
+Setup is within 5% of the period after the tree and at global routing, led by the SRAM write data,
+and global routing ends without overflow. The hold miss that is left is the first stage of the
+ring node's ``ring_clk`` to ``clk`` synchronizer, which the flow constraints time for hold because
+shift clocks both domains in phase; r18's sign-off reads the same kind of endpoint in shift
+(``ring_rst`` into its synchronizer, -28.4 ps). The tree and repairs put in 709 hold buffers in
+all (r16: 7,841 after the tree).
+
+r31 was not routed in detail: the lane's detailed route needs about 38 GB and three hours, which
+this session gave to the top. The lane that the top integrates and that sign-off reads is still
+r18's.

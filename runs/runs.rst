@@ -315,3 +315,13 @@ Runs
      - not run
      - as r28
      - r29_top.rst
+   * - r31
+     - hse_lane
+     - synthesis to global route of the current RTL with the scan ports at the shift period in ``flow.sdc`` and the placement repair (100 um repeaters, setup repair); 3 threads; not routed in detail
+     - met placed (0.00 in the stage report); -26.99 after the tree's setup repair; -31.57 at global route
+     - 0 placed; -4.37 at global route
+     - -35.3 after the tree's hold repair; one synchronizer's first stage (-17.4) left after the repair at global route
+     - 0
+     - not run
+     - 19,796 um2, 55% (3_5_place_dp.log)
+     - r31_lane_place.rst

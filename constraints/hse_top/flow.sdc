@@ -32,6 +32,9 @@ set_multicycle_path -hold 9 -from $scan_inputs -to [get_clocks clk]
 set_multicycle_path -setup 10 -from [get_clocks clk] -to $scan_outputs
 # Hold of the chain ends stays on the launching edge.
 set_multicycle_path -hold 9 -from [get_clocks clk] -to $scan_outputs
+# scan_en reaches scan_out through the output gates, port to port. Shift gives that path its 10 ns
+# between the two 4 ns port budgets, where ten clk periods would leave it 570 ps less.
+set_max_delay 10000 -from $scan_inputs -to $scan_outputs
 # In shift ring_clk runs in phase with clk at 10 ns, so its scan flops get that period toward the ports.
 set_max_delay 10000 -from $scan_inputs -to [get_clocks ring_clk]
 # Chain ends in ring_clk toward scan_out, at the same period.
