@@ -315,6 +315,16 @@ Runs
      - not run
      - as r28
      - r29_top.rst
+   * - r30
+     - hse_top
+     - from synthesis of 1459fbe's RTL with repeaters every 100 um and a setup repair before legalization; placement, tree, global route (stopped twice on 2 gcell edges over lane 2); a global route by script with that overflow allowed, read before repair, and the flow's repair after it stopped
+     - -46.19 before legalization; -364.10 placed (scan_en to scan_out, -300.4 on register paths); -333.18 after the tree's setup repair; -822.89 at global route before repair
+     - -5.0 placed; -24.5 after the tree's repair; -816.3 at global route
+     - not repaired; -320.67 at global route (SS)
+     - 2 gcell edges after 30 rounds (u_recirc/net3854 over lane 2's east edge)
+     - not run
+     - 241,382 um2, 39% (3_5_place_dp.log)
+     - r30_top.rst
    * - r31
      - hse_lane
      - synthesis to global route of the current RTL with the scan ports at the shift period in ``flow.sdc`` and the placement repair (100 um repeaters, setup repair); 3 threads; not routed in detail
@@ -325,3 +335,13 @@ Runs
      - not run
      - 19,796 um2, 55% (3_5_place_dp.log)
      - r31_lane_place.rst
+   * - r32
+     - hse_top
+     - placement of 7facbdf with a stop copy for each band and event registers without reset (not kept), 8 threads
+     - -69.38 before legalization; -262.94 placed
+     - -5.3 placed
+     - not run
+     - not run
+     - not run
+     - not read
+     - r30_top.rst

@@ -33,7 +33,13 @@ slews, clock and port skew, drop, size, mutants, rtl, levels and the eight-lane 
 pending row (the top had no recorded run), which the run's own record made void and which is
 removed; the run was not repeated after that. Run r29 takes the fixes that r28's
 reports called for (the lane row's channels, a repair after global routing, the edge rows'
-rails) to global routing (`runs/r29_top.rst`). The RTL is frozen, with the later changes argued
+rails) to global routing (`runs/r29_top.rst`). Since then long nets get a repeater every 100 um
+and a setup repair before legalization at both levels (`flow/scripts/place_repair.tcl`), and the
+lane's implementation constraints time the scan ports at the shift period: the lane now places
+with setup met and reads -26.99 ps after its tree and -31.57 ps at global routing (r31, not
+routed in detail), and the top reads -46.19 ps before legalization but -364.10 ps placed and
+-822.89 ps on its global routes (r30), where the lane row's unbuffered crossings and the bands'
+long routes are far slower than the placement estimate (`runs/r30_top.rst`). The RTL is frozen, with the later changes argued
 in the specification. The design is four to five times the planned size. The open items are
 listed below and in `signoff/pending`.
 
@@ -44,7 +50,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's whole sign-off after routing (484fb1f, scan data as a multicycle in func and bist): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29 |
+| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); lane with the placement repair (r31, flow constraints): met placed, -26.99 ps after the tree, -31.57 ps at global route; top with it (r30): -46.19 ps before legalization, -364.10 ps placed, -333.18 ps after the tree's repair, -822.89 ps on its global routes before repair; earlier top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's whole sign-off after routing (484fb1f, scan data as a multicycle in func and bist): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29, r30, r31 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,379 | bench, `test=workload` |
@@ -52,7 +58,7 @@ Figures come from the commit that adds them. Run names refer to `runs/`; "bench"
 | first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
 | mutants | 26 of 30, 14 of 20 in control | top: 25 of 30 (open, five survivors that no legal stimulus reaches), 17 of 20 in control; lane: 29 of 30, 20 of 20 in control in the lane's whole sign-off run of commit 484fb1f (25 of 30 in r18, before the bench runs added since) | bench (fn29), lane sign-off (484fb1f) |
 | coverage | 90% of lines and branches | 99.33% lines, 98.68% branches | bench (fn28b) |
-| lane utilization | 54% | 54.0% placed (r02); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18 |
+| lane utilization | 54% | 54.0% placed (r02), 55% with the placement repair (r31); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18, r31 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 11.5% in its final netlist (`scripts/check_slvt.py`) | r04, r28 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r28 |
@@ -85,6 +91,16 @@ Closed in this state of the repository:
 
 Open (figures in `signoff/pending` and `runs/`):
 
+* Top timing after the placement repair (r30, `runs/r30_top.rst`). Across the lane row only the
+  channels' fence band has rows, so the repeaters that the repair puts over the lanes are moved to
+  the bands and every crossing is one unbuffered wire of about 310 um; placed, the top misses by
+  -364.10 ps, on paths that cross once or twice. On its global routes it reads -822.89 ps before
+  repair, led by the recirculation bus's crossing to its FIFO (a 119 fF net between two
+  repeaters, 1.24 ns), and the broadcast and the egress merge lose 300 to 450 ps along the bands.
+  Global routing left two gcell edges over lane 2's east edge after 30 rounds, and with them the
+  repair after global routing runs too slowly to finish (each of its incremental routes repeats
+  the congestion rounds). A trial with a stop copy for each band (r32) was not kept. The lane of
+  r31 (placed with setup met, -31.57 ps at global routing) has not been routed in detail.
 * The lane's sign-off misses (r18): setup -126.0 ps on the shift bank's stage select fanout (1,674
   endpoints), hold -28.4 ps on `ring_rst` into its `clk` synchronizer in shift mode, 391 data pins and
   one clock pin over their slew limits, the `rtl` check, which finds 282 registers differing through
@@ -217,17 +233,10 @@ with mutants and coverage, takes the lane through synthesis, scan stitching and 
 through synthesis, runs `signoff --early` on both, and holds the placed lane to the floorplan and
 scan targets (`scripts/check_floorplan.py`, `scripts/check_chains.py`). With `-j2` the testbench
 runs beside the lane's synthesis and placement, which are the two long parts. A clean clone with
-an empty HOME took 34 minutes on a machine shared with a top placement (commit 15920f6), 32
-minutes on an otherwise idle one (commit 60b5d6f), 31.5 minutes on seven cores beside a top
-run (commit 48f4a7f), 35.6 minutes on four cores beside the top's detailed routing (commit
-2d12f15), 44.9 minutes on three cores beside a sign-off run of the top and a tree stage
-(commit ecd0644), 30.6 minutes on five cores beside a sign-off run and a global route
-(commit 59125f3), 39.9 minutes on three cores beside the top's detailed route (commit
-93e73c7), 33 minutes on five cores beside sign-off runs of the top (commit afd41a6), 32
-minutes on five cores beside a sign-off run and a global route (commit e5cbb2e), 31 minutes
-on seven cores beside a sign-off bench run (commit 10d2a44), 31 minutes on four cores beside
-a sign-off run of the lane and a global route of the top (commit 75138a8), and 28 minutes on six
-cores of an otherwise idle machine (commit d404360). `.ci/run` prints the
+an empty HOME has taken 28 to 45 minutes, by the cores it had and what ran beside it: 28 minutes on
+six cores of an otherwise idle machine (commit d404360), 34 minutes on six cores beside the top's
+global route and a lane run (commit 1dce17a), 44.9 minutes on three cores beside a sign-off run
+of the top and a tree stage (commit ecd0644). `.ci/run` prints the
 free disk first and stops under 4 GB: a CI run once failed at the lane's `write_db` on a full disk.
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
