@@ -443,6 +443,9 @@ gate and lane pin, and, at the top, the reset synchronizer's scan bypass from
 ``rst_n`` to the first distribution registers. Both get ten ``clk`` periods
 (9.43 ns) for setup, with hold on the launching edge, and the scan inputs get the
 tester's input delay of 4 ns, so the bound stays tighter than that of shift mode.
+At the top, ``scan_en`` also reaches ``scan_out`` through the output gates,
+port to port, and that path gets the 10 ns of shift between the two port budgets
+as a ``set_max_delay``, since ten ``clk`` periods would leave it 570 ps less.
 Until run r30 the lane's ``flow.sdc`` timed ``scan_en`` at 943 ps with the 40%
 port budget, and its 13,700 SE pins set the placed lane's worst slack. The mode SDCs time both at their
 real periods. The lane's timing views carry no slew limit on their pins, so every
