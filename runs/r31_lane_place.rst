@@ -86,6 +86,15 @@ shift clocks both domains in phase; r18's sign-off reads the same kind of endpoi
 (``ring_rst`` into its synchronizer, -28.4 ps). The tree and repairs put in 709 hold buffers in
 all (r16: 7,841 after the tree).
 
+Read at the fast corner on r31's global route, the miss is the ``ring_rst`` port, launched by
+``ring_clk`` at about 118 ps of tree latency, into the D pin of ``u_ring_node/u_to_clk/stage1[0]``,
+whose ``clk`` leaf arrives at 249 ps; the repair's four hold buffers left -16.7 ps. That flop is a
+scan flop (SDFHx1). In shift its mux takes SI, so the value on D is never captured there, and in
+capture, where D is captured, the two clocks are asynchronous. The miss therefore rests on shift
+mode timing the functional D pins at the shift period (``shift.sdc`` leaves ``scan_en`` free so
+that the clock gates pass the clock). This is a reading of the constraints; no constraint was
+changed for it.
+
 r31 was not routed in detail: the lane's detailed route needs about 38 GB and three hours, which
 this session gave to the top. The lane that the top integrates and that sign-off reads is still
 r18's.
