@@ -164,6 +164,35 @@ while any overflow remains: each one runs the main route's congestion rounds aga
 and ``repair_design`` asks for one per net it repairs (OpenROAD's ``GlobalRouter::updateDirtyRoutes``
 and ``FastRouteCore::run``, read in the source, not traced in the run).
 
+Resistance-aware layer assignment
+---------------------------------
+
+The same script was run again on the tree database with ``-resistance_aware`` on the global route
+(20 rounds, overflow allowed), which weighs each layer's resistance when it assigns layers. It
+read, before any repair:
+
+.. code-block:: text
+
+   M7             8452643        368435            4.36%             0 /  0 /  0    (r30's first trial: 287028)
+   Total         66800809       5706507            8.54%             1 /  0 /  2
+   TRIAL before repair
+   worst slack max -547.89
+   worst slack min -232.13
+   tns max -652304.75
+   TRIAL slew and cap violators before repair: 7653
+
+   -547.9     6 u_egress_merge/g_side[*].kind_write[*]
+   -525.0    20 u_egress_merge/seen[*][*]
+   -403.7  1009 u_egress_merge/slot_data[*][*]
+
+M7 carries 28% more wire and the recirculation FIFO left the list of worst endpoints (-822.9 ps
+before). The egress merge now leads: its reset from ``egress_dp_rst`` fans out through the
+synthesized tree of BUFx2 and INVx2 cells with slews of 290 to 420 ps on the global routes, which
+is what the repair after global routing is for. The setting is kept in ``flow/top/config.mk``
+(``ENABLE_RESISTANCE_AWARE``) and in the repair hook's own incremental routes. The same two gcell
+edges over lane 2 remained (on M6 this time), so the repair after global routing would again be
+slow, and it was not run on this route.
+
 What r30 shows
 --------------
 
@@ -172,6 +201,11 @@ What r30 shows
 * The lane row's crossings are then what is left. Repeaters cannot stand over the lanes, so every
   crossing is one unbuffered 310 um wire, and the global router gave the recirculation bus's
   crossing a 690 um route. Which layers it took was not read from the guides.
+* Resistance-aware layer assignment takes the recirculation bus's crossing off the list of worst
+  paths (-822.89 to -547.89 ps before repair).
+* The repair after global routing cannot finish while any gcell edge overflows, and the two over
+  lane 2's east edge come from a repeater pair of the recirculation bus that crosses the lane row
+  over lane 2 rather than in a channel.
 * The top was not routed in detail, and no database of the global route stage was written.
 
 Trial r32: a stop copy for each band

@@ -318,7 +318,7 @@ Runs
    * - r30
      - hse_top
      - from synthesis of 1459fbe's RTL with repeaters every 100 um and a setup repair before legalization; placement, tree, global route (stopped twice on 2 gcell edges over lane 2); a global route by script with that overflow allowed, read before repair, and the flow's repair after it stopped
-     - -46.19 before legalization; -364.10 placed (scan_en to scan_out, -300.4 on register paths); -333.18 after the tree's setup repair; -822.89 at global route before repair
+     - -46.19 before legalization; -364.10 placed (scan_en to scan_out, -300.4 on register paths); -333.18 after the tree's setup repair; -822.89 at global route before repair; -547.89 with resistance-aware layer assignment
      - -5.0 placed; -24.5 after the tree's repair; -816.3 at global route
      - not repaired; -320.67 at global route (SS)
      - 2 gcell edges after 30 rounds (u_recirc/net3854 over lane 2's east edge)

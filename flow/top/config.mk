@@ -109,6 +109,10 @@ export HSE_POST_REPAIR_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 # off, and the global route stage's own hook (flow/top/grt_repair.tcl, given by flow/flow.mk)
 # repairs slew, capacitance and setup on the global routes.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Layer assignment weighs each layer's resistance, so that long nets take the upper layers. On run
+# r30's tree database the recirculation bus's crossing to its FIFO was a 119 fF net of 1.24 ns
+# without it, and the global routes read -822.89 ps before repair; with it they read -547.89 ps.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(HSE_FLOW_DIR)/top/final_report.tcl

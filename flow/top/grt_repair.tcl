@@ -28,7 +28,7 @@ repair_design -max_wire_length $::env(HSE_MAX_WIRE_LENGTH) -verbose
 source $::env(HSE_FLOW_DIR)/top/evict.tcl
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 estimate_parasitics -global_routing
 hse_grt_report "after repair_design"
 
@@ -37,6 +37,6 @@ repair_timing_helper -setup {*}$setup_limits
 source $::env(HSE_FLOW_DIR)/top/evict.tcl
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 hse_grt_report "after setup repair"

@@ -99,7 +99,8 @@ Open (figures in `signoff/pending` and `runs/`):
   repeaters, 1.24 ns), and the broadcast and the egress merge lose 300 to 450 ps along the bands.
   Global routing left two gcell edges over lane 2's east edge after 30 rounds, and with them the
   repair after global routing runs too slowly to finish (each of its incremental routes repeats
-  the congestion rounds). A trial with a stop copy for each band (r32) was not kept. The lane of
+  the congestion rounds). With resistance-aware layer assignment, now in the flow, the same tree
+  database reads -547.89 ps before repair, led by the egress merge's reset tree. A trial with a stop copy for each band (r32) was not kept. The lane of
   r31 (placed with setup met, -31.57 ps at global routing) has not been routed in detail.
 * The lane's sign-off misses (r18): setup -126.0 ps on the shift bank's stage select fanout (1,674
   endpoints), hold -28.4 ps on `ring_rst` into its `clk` synchronizer in shift mode, 391 data pins and
