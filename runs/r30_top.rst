@@ -204,8 +204,9 @@ What r30 shows
 * Resistance-aware layer assignment takes the recirculation bus's crossing off the list of worst
   paths (-822.89 to -547.89 ps before repair).
 * The repair after global routing cannot finish while any gcell edge overflows, and the two over
-  lane 2's east edge come from a repeater pair of the recirculation bus that crosses the lane row
-  over lane 2 rather than in a channel.
+  lane 2's east edge come from a repeater pair of the recirculation bus that stands over lane 2
+  (x = 702 um): the route takes the centre channel instead, 330 um of its guides on M5 and 9 um on
+  M7 (first trial's database), and steps across to it inside lane 2's outline.
 * The top was not routed in detail, and no database of the global route stage was written.
 
 Trial r32: a stop copy for each band
