@@ -235,9 +235,10 @@ through synthesis, runs `signoff --early` on both, and holds the placed lane to 
 scan targets (`scripts/check_floorplan.py`, `scripts/check_chains.py`). With `-j2` the testbench
 runs beside the lane's synthesis and placement, which are the two long parts. A clean clone with
 an empty HOME has taken 28 to 45 minutes, by the cores it had and what ran beside it: 28 minutes on
-six cores of an otherwise idle machine (commit d404360), 34 minutes on six cores beside the top's
-global route and a lane run (commit 1dce17a), 44.9 minutes on three cores beside a sign-off run
-of the top and a tree stage (commit ecd0644). `.ci/run` prints the
+six cores of an otherwise idle machine (commit d404360), 38 minutes on eight cores of an otherwise
+idle machine once the lane's placement took its setup repair (commit 62149e9), 43 minutes on three
+cores beside a global route of the top (commit 7facbdf), 44.9 minutes on three cores beside a
+sign-off run of the top and a tree stage (commit ecd0644). `.ci/run` prints the
 free disk first and stops under 4 GB: a CI run once failed at the lane's `write_db` on a full disk.
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
