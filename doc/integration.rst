@@ -1,32 +1,30 @@
 Kecapi-HSE integration notes
 ============================
 
-Kecapi-HSE is delivered as one hard block, ``hse_top``, which contains ``LANES``
-copies (8 planned) of the hardened lane partition ``hse_lane``. It sits between
+Kecapi-HSE is delivered as one hard block, ``hse_top``, which contains six
+copies (``LANES`` = 6) of the hardened lane partition ``hse_lane``. It sits between
 the parser to the north and the traffic manager to the south. The datapath runs
 on ``clk`` at 1.06 GHz, configuration and counters travel on a 16-bit register
 ring on ``ring_clk``, and an IEEE 1149.1 TAP on ``tck`` selects the test modes and
 runs the memory BIST. Ports, formats and registers are specified in
-interface.rst, and plan.rst derives the floorplan and budgets. Figures marked TBC
-are not yet fixed, and SRAM figures rest on a typical-only model and are
-estimates.
+interface.rst, and plan.rst derives the floorplan and budgets. SRAM figures
+rest on a typical-only model and are estimates.
 
 Outline and pins
 ----------------
 
-The top is a 3.5:1 strip of 1,049.76 x 300.24 um with the core inset by 2.16 um.
-The lanes stand in one row in R0, at the east end of the core and 11 um
-apart. The west end holds the TAP, the ring's top node, the scan ports, the BIST
-controller and the reset synchronizers. Inside each lane the four SRAMs
+The top is a 3.5:1 strip of 1,489.32 x 425.52 um with the core inset by 2.16 um.
+The six lanes stand in one row in R0 at a pitch of 133.92 um (11.34 um channels),
+lane i at x = 348.624 + 133.92i um and y = 69.12 um, between a south band of
+69.12 um and a north band of 52.92 um. The channel between lanes 2 and 3 lies on
+the strip's centre line. The TAP, the ring's top node, the BIST controller and
+the reset synchronizers are fenced in the south band west of lane 0. Inside each lane the four SRAMs
 (``fakeram7_64x256``, 33.25 x 46.8 um) are stacked on the east edge in R0 with
 their pins facing west, and the lane's buses are spread over the logic column
 west of the stack.
 
 The lane outline is 122.58 x 303.48 um, a core of 120.4 x 301.3 um inset by
-1.08 um, set from the cell area of the trial placement (run r01). Eight lanes of
-this size do not fit the present strip, and the lane alone is taller than it, so
-the top outline, its bands and the lane positions will follow the lane's with
-the top's first floorplan.
+1.08 um, set from the cell area of the trial placement (run r01).
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -147,7 +145,7 @@ Resets
    * - ``ring_rst_n``
      - ``ring_clk``
      - 16 ``ring_clk`` cycles
-     - first ring word taken on the 8th edge after release
+     - no ring word before the 8th ``ring_clk`` edge after release
    * - ``trst_n``
      - ``tck``
      - 20 ns
@@ -251,8 +249,8 @@ budgets split that cycle of 943 ps.
      - the top's scan budget
 
 The lane's clock pins get no driving cell, because its timing views would carry
-that delay into each arc. The 480 um assumes the planned lane width and must be
-checked again with the final outlines.
+that delay into each arc. With the final outlines the longest such wire, from
+the strip centre to lane 0's west pins, is about 400 um.
 
 Power
 -----
@@ -264,17 +262,19 @@ pins, and M8 and M9 straps (1.6 um wide, 25 um pitch) that carry supply only. Th
 top's supply pins are on M9. Signals route on M2 to M6 in the lane and M2 to M7
 at the top.
 
-Bumps sit on a 50 um array over the whole die, ``VDD`` and ``VSS`` in a
-checkerboard, and the drop analysis is to be fed at the M9 straps under each
-bump. No bump map is in the repository yet, so the straps are not yet aligned to
-the bump columns.
+Bumps sit on a 50 um array centred on the die, 27 columns by 8 rows with the
+first at (19.06, 16.16) um, ``VDD`` and ``VSS`` in a checkerboard. The M9 straps
+lie under the bump columns and the M8 straps under the bump rows. The drop
+analysis is fed at the M9 straps under each bump, at the points that
+``scripts/bump_sources.py`` writes into ``signoff/hse_top.bumps.toml``.
 
 The static drop limit is 3% of the supply per rail at 1.25 times the worst draw,
 which is 2.4% at the workload's power. Because the drops of the two levels add,
 it is split as 0.6% in the lane (3.8 mV at 0.63 V) and 1.8% at the top
 (11.3 mV). The worst draw is sustained 64-byte IPv4-to-IPv6 traffic on all lanes
-plus 3 mW for each macro, estimated at 196 mW (311 mA) for eight lanes (TBC from
-the workload run). The limit holds in scan shift too, where all scan flops
+plus 3 mW for each macro. The sign-off power analysis of the workload reads
+69.3 mW for a lane (run r18) and 518.5 mW for the block with six lanes (run r28).
+The limit holds in scan shift too, where all scan flops
 switch on each shift edge.
 
 Test program
@@ -321,18 +321,21 @@ A change of mode holds the datapath in reset for 16 ``clk`` cycles with
 are kept. A mode change follows this procedure:
 
 1. Stop ingress at a packet boundary.
-2. Keep ``egr_tready`` high until the engine is empty, at most 2,048 (TBC)
-   ``clk`` cycles after the last ingress transfer.
-3. Write MODE through the TAP.
-4. After returning to func, wait 24 (TBC) ``clk`` cycles after Update-DR, then
+2. Keep ``egr_tready`` high until the engine is empty, within 2,048 ``clk``
+   cycles after the last ingress transfer (an estimate from the buffer sizes).
+3. Write MODE through the TAP. It changes on the falling edge of ``tck`` in
+   Update-DR.
+4. After returning to func, wait 24 ``clk`` cycles after that edge, then
    restart ingress on a packet boundary.
 
 Scan
 ~~~~
 
 * MODE 01 selects scan. The block has 8 chains (``scan_in[7:0]``,
-  ``scan_out[7:0]``), over which the 12 chains of each lane are dealt, with
-  lengths matched within 2% at each level. The lengths are not known yet.
+  ``scan_out[7:0]``), over which the 12 chains of each lane are dealt, nine to
+  a block chain, with lengths matched within 2% at each level. In run r28 every
+  block chain held 12,249 flops, with 73 lockup latches in all, and a lane chain
+  holds about 1,100 flops (1,100 to 1,101 in run r06).
 * ``scan_en`` high shifts and opens the clock gates, and low captures. It must be
   low outside scan mode.
 * The scan flops (``SDFHx*``) have only a QN output, so each flop inverts the
@@ -345,13 +348,15 @@ Scan
 * In each capture cycle the tester pulses only one of ``clk`` and ``ring_clk``,
   because the capture constraints keep them asynchronous.
 
-Stitching is not yet in the flow. ``flow/scripts/scan_replace.tcl`` swaps the
-flops outside the TAP for scan flops after floorplanning and loops each scan
-input back to its flop's output. ``flow/scripts/scan_stitch.tcl`` exists, but no
-stage calls it and it writes no definition file. Once stitching is in the flow,
-the chain and lockup definition files will be written with each level's netlist
-in ``build/lane/results/asap7/hse_lane/base/`` and
-``build/top/results/asap7/hse_top/base/``. Their names and format are not fixed.
+The flow swaps every flop outside the TAP for a scan flop after floorplanning
+(``flow/scripts/scan_replace.tcl``) and stitches the chains by placement after
+global placement (``flow/scripts/scan_stitch.tcl``), lockup latches included.
+The chain and lockup definitions of each level are written from its final
+database as ``hse_lane_chains.json`` and ``hse_top_chains.json``
+(``flow/scripts/write_chains.tcl``). Each chain lists its ``scan_in`` and
+``scan_out`` ports, its length in flops and its elements in shift order from
+``scan_in``: a flop (inverting, since only QN is used), a lockup latch (not
+inverting) or a lane chain, each with the clock port that clocks it.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -397,35 +402,14 @@ Lane 0's done bit is the first out of ``tdo``. Macros 0 to 3 are
 Hand-off views
 --------------
 
-The hand-off is GDS and netlists for the lane and the top, the chain and lockup
-definitions, and the TAP and BIST description given here and in interface.rst.
-Two makefiles exist today. The root ``Makefile`` holds the CI targets (``ci``,
-``model``, ``cases``, ``cases-check``, ``bench``, ``place``, ``early``,
-``floorplan-check``), and ``flow/flow.mk`` holds the flow stages, run as
-``make -f flow/flow.mk TARGET``. What they produce toward the hand-off:
+``make handoff`` collects the hand-off views of both levels into
+``build/handoff/hse_lane/`` and ``build/handoff/hse_top/`` from the final
+databases and the sign-off runs' netlists and parasitics: GDS, LEF, slow and
+fast Liberty, the final netlist, SPEF at the SS, FF and TT corners, the chain and
+lockup definitions, and one SDC per sign-off mode (``func``, ``shift``,
+``capture``, ``bist``), written flat with the port delays as numbers. The
+implementation constraint ``flow.sdc`` is not part of the hand-off. The TAP and
+BIST description is given here and in interface.rst.
 
-* Netlists. ``lane-synth`` and ``top-netlist`` write synthesized netlists, before
-  scan replacement and with the lane a black box at the top.
-* LEF and Liberty. ``lane-views`` writes the lane's abstract and its slow and
-  fast timing views from the placed lane, for the top flow.
-* SDC. ``constraints/hse_lane/`` and ``constraints/hse_top/`` hold one file per
-  mode (``func``, ``shift``, ``capture``, ``bist``). They source the sign-off
-  tool's ``/opt/signoff/sdc.tcl``, so a hand-off copy has to be written flat.
-* GDS and SPEF. Nothing yet, since the flow stops after the lane's clock tree
-  and the top's placement.
-
-The GDS, LEF, Liberty, netlist, SPEF and SDC hand-off targets are not written
-yet.
-
-Not yet done
-------------
-
-* A top outline that holds the lane row at the lane's new outline.
-* Routing, GDS, SPEF, the hand-off targets and ``make signoff``.
-* Scan stitching in the flow, the joining of the lane chains into the block
-  chains, and the chain and lockup definition files.
-* The bump map, the feed points of the drop analysis and the drop check in shift.
-* The remaining TBC figures.
-* The choice of ``LANES``. The placement rule selects 6, and the design stays at
-  8 while the egress merge and the recirculation bus assume eight lanes.
-* The chain and BIST simulations on the final netlist.
+The views come from the best routed databases, which are not signed off: the
+README lists the open items.

@@ -10,8 +10,7 @@ in dispatch order. Configuration and counters are reached over a 16-bit register
 ring on ``ring_clk``. An IEEE 1149.1 TAP on ``tck`` selects the test mode and runs
 the memory BIST.
 
-This note gives what is seen at the ports and registers. Figures marked TBC are
-set from the RTL and are filled in before RTL freeze.
+This note gives what is seen at the ports and registers.
 
 Top ports
 ---------
@@ -308,16 +307,21 @@ ICMP
      - codes as RFC 7915 gives. Code 4 (fragmentation needed) maps to Packet Too
        Big (2) with MTU + 20, at least 1,280, and back with MTU - 20. The
        ICMPv6 MTU is 32 bits wide, so 65,535 becomes 65,555, and the ICMPv4
-       MTU saturates at 65,535
+       MTU saturates at 65,535. Packet Too Big is translated whatever its code
    * - 11 time exceeded
      - 3
-     -
+     - code kept
    * - 12 parameter problem
      - 4
-     - pointer mapped as RFC 7915 gives for the fixed header fields. Any other
-       pointer is dropped
+     - ICMPv4 codes 0 and 2 and ICMPv6 code 0, with the pointer mapped as RFC
+       7915 gives for the fixed header fields. Any other pointer is dropped.
+       ICMPv6 code 1 becomes destination unreachable code 2 (protocol). Other
+       codes are dropped
 
-Every other ICMP or ICMPv6 type is dropped and counted as unsupported.
+Every other ICMP or ICMPv6 type is dropped and counted as unsupported. The
+32-bit word after the checksum is copied, except where the table gives an MTU or
+a pointer, and except for an ICMPv6 parameter problem of code 1, where it
+becomes 0.
 
 An ICMP error takes two passes, which may run in different lanes. The first
 pass translates the outer headers and sends the packet to the recirculation bus.
@@ -337,11 +341,13 @@ in the embedded header, because that packet travelled the other way:
 
 The embedded header's own fields are built as for an outer header, including a
 computed IPv4 header checksum. The embedded L4 checksum is left alone, because
-the embedded packet may be truncated. It may end anywhere after its IP header,
+the embedded packet may be truncated, and so are the type and code of an
+embedded ICMP message. It may end anywhere after its IP header,
 but with ``port_en`` it must hold the port to be rewritten, and in IPv4 to IPv6
 also the type of an embedded ICMP message and the identifier of an echo. An
 embedded packet that is shorter, is a fragment, carries an extension header, or
-has IPv4 version or IHL errors is dropped and counted as unsupported. A second
+has IPv4 version or IHL errors is dropped after its first pass and counted as
+unsupported, so it also counts in ``RECIRC`` and ``RECIRC_PASSES``. A second
 pass never recirculates.
 
 In IPv4 to IPv6 the embedded header, and the embedded port or identifier that
@@ -381,7 +387,8 @@ received it:
      - ``DROP_UNSUPPORTED``
 
 The zero-checksum UDP rule only concerns the outer packet, since an embedded
-checksum is never recomputed. With ``translate`` = 0 nothing is dropped and the
+checksum is never recomputed. A packet that meets this rule and another one (a
+first IPv4 fragment of UDP with checksum 0) counts in ``DROP_UNSUPPORTED``. With ``translate`` = 0 nothing is dropped and the
 packet leaves unchanged, whatever it contains.
 
 Order, latency and throughput
@@ -405,8 +412,15 @@ Latency is counted in ``clk`` rising edges from the edge at which a packet's
 first segment transfers on ingress to the edge at which its first segment
 transfers on egress, with ``egr_tready`` held high. For an isolated one-pass
 packet (the engine otherwise empty) it is at most 16 for every frame size and
-either start segment. A dropped packet has no latency. An ICMP error is bounded at
-16 for each pass plus the recirculation path, at most 40 (TBC) in all.
+either start segment. A packet that starts in segment 1 follows one that ends in
+segment 0 of the same beat, and that packet does not count against its
+isolation. A dropped packet has no latency.
+
+An isolated ICMP error is bounded at 36 cycles, or at 21 plus the number of
+32-byte segments in the output of its first pass where that is more (60 for the
+largest errors of either direction). Its second pass leaves behind the first
+pass's place in the egress order, which is released only after the whole first
+pass has left the lane on the recirculation bus at one segment a cycle.
 
 Throughput
 ~~~~~~~~~~
@@ -524,7 +538,8 @@ the new value into the ``clk`` domain by a request and acknowledge, and is busy
 until the copy completes. A write that reaches a busy node is refused. The node
 sets taken and refused, and leaves both copies of the register unchanged. In a
 broadcast write, refused is set if any node refused, and the nodes that were not
-busy carry out the write. Reads are never refused.
+busy carry out the write. Reads are never refused. A write to an unmapped or
+read-only address changes nothing and does not make the node busy.
 
 A node is busy for at most 10 ``ring_clk`` cycles from the header of a write or
 ``SNAPSHOT``, while ``clk`` runs at 1.06 GHz and is out of reset. Write frames to
@@ -586,7 +601,7 @@ Lane registers
      - ``PKT_OUT``
      - RO
      - 0
-     - packets sent to the egress merge
+     - packets whose last beat the lane has sent to the egress merge
    * - 0x44, 0x45
      - ``DROP_ZERO_UDP``
      - RO
@@ -606,12 +621,12 @@ Lane registers
      - ``BIST_STATUS``
      - RO
      - 0
-     - [15] done, [3:0] fail flag of macro 3 to 0
+     - [15] done, [3:0] fail flag of macro 3 to 0, [14:4] read 0
    * - 0x51 to 0x54
      - ``BIST_FAIL_ADDR[0..3]``
      - RO
      - 0
-     - [5:0] first failing address of macro m at 0x51 + m
+     - [5:0] first failing address of macro m at 0x51 + m, [15:6] read 0
 
 Top registers
 ~~~~~~~~~~~~~
@@ -660,10 +675,12 @@ Top registers
      - ``BIST_SUMMARY``
      - RO
      - 0
-     - [15] every lane done, [7:0] lane has a failing macro (bits ``LANES`` and up read 0)
+     - [15] every lane done, [7:0] lane has a failing macro (bits ``LANES`` and up read 0), [14:8] read 0
 
-``PKT_IN`` and ``PKT_OUT`` count a packet when its first segment transfers.
-Once the engine is
+The top's ``PKT_IN`` and ``PKT_OUT`` count a packet when its first segment
+transfers, and a lane's ``PKT_OUT`` when the lane sends the packet's last beat to
+the egress merge. A packet that a core reset or a mode change cuts on egress
+therefore counts in the top's ``PKT_OUT`` and not in its lane's. Once the engine is
 empty, top ``PKT_IN`` equals top ``PKT_OUT`` plus the drop counters of all lanes,
 the lanes' ``PKT_IN`` add up to the top ``PKT_IN``, and the lanes' ``RECIRC`` add
 up to the top ``RECIRC_PASSES``.
@@ -779,8 +796,8 @@ after the edge at which the lane sees the start, and the start synchronizer and
 pipelines add 3 to 4 edges, so done is set within 647 ``clk`` cycles of
 BIST_START changing. A rising edge of BIST_START while a run is in progress
 restarts the run. BIST_START must rise in a DR scan after the one that set MODE
-to bist (written 0 first if it is already 1), because the engine starts only on
-an edge that it sees while in bist mode.
+to bist (written 0 first if it is already 1). Whether a start level that is
+already 1 when bist mode begins starts a run is not defined.
 
 For each macro the lane reports a fail flag and the address of the first failing
 read in March order (0 when the macro passed). The results stay until the next
@@ -831,7 +848,7 @@ Packets in flight are lost, and a packet being sent on egress ends without
 configuration from the ring copy while the core reset is still asserted, which
 the 32-cycle minimum covers, so the first packet after the reset uses the
 programmed configuration without any ring access. ``ing_tready`` rises within
-8 (TBC) ``clk`` cycles after ``rst_n`` rises, and a beat offered from the first
+8 ``clk`` cycles after ``rst_n`` rises, and a beat offered from the first
 cycle after ``rst_n`` rises is accepted then. The first ingress segment
 after the reset must start a packet.
 
@@ -841,9 +858,8 @@ Ring reset alone
 Frames in flight are lost. Traffic continues. The configuration returns to its
 reset values in the ring domain at once, and in the ``clk`` domain once the node
 has copied the defaults (within the busy time after the reset ends). Packets in
-flight during that copy may use either value. The first ring word taken is one
-sampled on the 8th ``ring_clk`` rising edge after ``ring_rst_n`` rises, or later.
-Words sampled earlier are dropped.
+flight during that copy may use either value. No ring word may be sent before
+the 8th ``ring_clk`` rising edge after ``ring_rst_n`` rises.
 
 TAP reset
 ~~~~~~~~~
@@ -868,10 +884,11 @@ A mode change must follow this procedure:
 
 1. Stop ingress (``ing_tvalid`` 00) at a packet boundary.
 2. Keep ``egr_tready`` high until every accepted packet has left. The engine is
-   empty at most 2,048 (TBC) ``clk`` cycles after the last ingress transfer, and
-   the counters can confirm it.
-3. Write MODE through the TAP.
-4. After returning to func, wait 24 (TBC) ``clk`` cycles after Update-DR, then
+   empty within 2,048 ``clk`` cycles after the last ingress transfer (an
+   estimate from the buffer sizes, not measured), and the counters can confirm it.
+3. Write MODE through the TAP. MODE changes on the falling edge of ``tck`` in
+   Update-DR, as IEEE 1149.1 updates a data register.
+4. After returning to func, wait 24 ``clk`` cycles after that falling edge, then
    start ingress on a packet boundary.
 
 A mode change without the drain loses the packets in flight. A packet being sent

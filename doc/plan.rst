@@ -150,9 +150,12 @@ An ICMP error takes two passes. The first reaches the lane output after 13
 cycles. From ``rc_req`` to the second pass entering a lane takes about 8 cycles
 (grant register, the lane's grant register, lane segment register, side
 register, FIFO, dispatch, path register), and the second pass then needs
-13 more plus two cycles to gather three segments from a 256-bit path. With up to
-8 cycles of waiting for a lane this sums to about 44 cycles, above the 40 (TBC)
-in interface.rst, so the errors bench must settle the bound.
+13 more plus two cycles to gather three segments from a 256-bit path, about 36
+cycles for an isolated error. The second pass's answer also waits in the order
+list behind the first pass's skip token, which the lane gives only once the whole
+first pass has left on the recirculation bus at one segment a cycle. From about
+450 bytes on that wait sets the bound, about 21 cycles plus the segments of the
+first pass's output, and 60 cycles for the largest errors.
 
 Dispatch and the room flag
 --------------------------
@@ -764,7 +767,7 @@ measured with the activity of the bench's workload run, plus 3 mW for each macro
    * - draw at the workload
      - lane
      - top
-   * - logic and clock (estimate, TBC from the workload run)
+   * - logic and clock (estimate)
      - 10 mW
      - 20 mW
    * - macros, 4 x 3 mW
@@ -791,14 +794,16 @@ every 25 um, so the pairs between the bump columns and rows are fed through the
 other layer. M7 carries 0.544 um straps at a 10.8 um pitch over the whole core,
 which land on the lanes' M6 supply straps, and M5 and M6 straps feed the bands'
 rows. The drop analysis feeds each bump's net at five points 3 um apart on the M9
-strap under its 16 um pad (``scripts/bump_sources.py``). No drop analysis has
-been run yet.
+strap under its 16 um pad (``scripts/bump_sources.py``). The sign-off power
+analysis reads 69.3 mW for the routed lane (run r18) and 518.5 mW for the routed
+top with six lanes (run r28), far above the table's estimate. The drop figures
+are in the README.
 
 The kit's RC table stops at M7 (about 0.4 ohm per square), and taking M8 and M9
 as no worse, an M7 strap fed from M8 every 25 um drops about 0.6 mV and an M8
 strap between M9 columns 50 um apart about 2.9 mV. The top total of about 4 mV
-leaves margin against 11.3 mV. The flow's analysis replaces these hand figures
-(TBC).
+leaves margin against 11.3 mV. These hand figures are estimates, and the flow's
+analysis replaces them.
 
 The limit holds in scan shift too. A tester supplies the whole device from its
 own power supply and measures it while a continuous pattern runs (The
@@ -916,7 +921,7 @@ The top flops fill the top segments so that block chains match within 2%. A lane
 with F flops has chains of F / 12, and a block chain is (12 x ``LANES`` / 8) x F /
 12 plus its top segment. The lane holds 13,200 flops (run r01), so a lane chain
 is about 1,100 flops. The top's flop count, and with it the top segments, comes
-from the top's first synthesis (TBC). The tester's scan memory must hold the
+from the top's synthesis: in run r28 each block chain holds 12,249 flops. The tester's scan memory must hold the
 longest chain, and the chains shift in parallel (The Fundamentals of Digital
 Semiconductor Testing, chapter 7, DFT and ATE Considerations), which is why the
 lengths are balanced.
