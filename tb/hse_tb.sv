@@ -6,7 +6,8 @@ module hse_tb;
 
   // LIMITS
   localparam int LATENCY_MAX = 16;          // first-beat latency, single pass
-  localparam int TWO_PASS_LATENCY_MAX = 40; // first-beat latency, ICMP error over both passes
+  localparam int TWO_PASS_LATENCY_MAX = 36; // first-beat latency, ICMP error over both passes
+  localparam int TWO_PASS_LATENCY_BASE = 21; // the same, plus the first pass's output segments
   localparam int RESET_GRACE = 6;           // clk cycles for rst_n to reach the ports
   localparam int RING_RESET_GRACE = 4;      // ring_clk cycles for ring_rst_n to reach ring_out
   localparam int RST_MIN_CYCLES = 32;

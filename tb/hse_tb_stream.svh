@@ -207,10 +207,19 @@ task automatic record_latency(input expected_t entry);
   if (!check_latency) return;
   latency = egress_start_cycle - entry.accept_cycle;
   if (is_two_pass(entry.packet)) begin
+    int limit;
+    int first_pass_bytes;
+
+    // The first pass's output lies between the input and the final length, so the larger one
+    // bounds its segment count.
+    first_pass_bytes = pool[entry.packet].in_length > pool[entry.packet].out_length ?
+                       pool[entry.packet].in_length : pool[entry.packet].out_length;
+    limit = TWO_PASS_LATENCY_BASE + (first_pass_bytes + SEG_BYTES - 1) / SEG_BYTES;
+    if (limit < TWO_PASS_LATENCY_MAX) limit = TWO_PASS_LATENCY_MAX;
     if (latency > worst_two_pass_latency) worst_two_pass_latency = latency;
-    if (latency > TWO_PASS_LATENCY_MAX)
-      bench_error($sformatf("ICMP error packet %0d first beat after %0d cycles, limit %0d",
-                            entry.order, latency, TWO_PASS_LATENCY_MAX));
+    if (latency > limit)
+      bench_error($sformatf("ICMP error packet %0d (%0d bytes) first beat after %0d cycles, limit %0d",
+                            entry.order, pool[entry.packet].in_length, latency, limit));
   end else begin
     if (latency > worst_latency) worst_latency = latency;
     if (latency > LATENCY_MAX)

@@ -114,7 +114,15 @@ task automatic test_latency();
     send_isolated(packet, 1'b1);
   end
 
-  $display("worst ICMP error first-beat latency %0d cycles (limit %0d)", worst_two_pass_latency, TWO_PASS_LATENCY_MAX);
+  // Isolated ICMP errors of every size in the error cases
+  packets.delete();
+  load_case_list(case_names("errors"), packets);
+  foreach (packets[i]) begin
+    if (is_two_pass(packets[i])) send_isolated(packets[i], pool[packets[i]].start_seg1);
+  end
+  if (worst_two_pass_latency == 0) bench_error("no ICMP error latency was measured");
+
+  $display("worst ICMP error first-beat latency %0d cycles", worst_two_pass_latency);
   $display("FIGURE latency_cycles %0d", worst_latency);
   check_latency = 1'b0;
   check_counters();
