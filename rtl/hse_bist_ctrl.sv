@@ -7,6 +7,7 @@ module hse_bist_ctrl #(
   input  logic [1:0]                               mode_tck,
   output logic                                     bist_mode,
   output logic                                     mode_hold,
+  output logic                                     port_hold,
   input  logic                                     bist_start_tck,
   output logic                                     bist_start,
   input  logic [LANES-1:0]                         lane_done,
@@ -49,6 +50,10 @@ module hse_bist_ctrl #(
 
   assign bist_mode = (mode == hse_pkg::MODE_BIST);
   assign mode_hold = (hold_count != 0);
+
+  // The ports stay closed outside func. The synchronized mode is included because it has no reset, so the
+  // ports stay closed while a core reset in scan or bist mode returns the mode register to func.
+  assign port_hold = mode_hold || mode != hse_pkg::MODE_FUNC || mode_sync != hse_pkg::MODE_FUNC;
 
   // START CROSSING
   hse_sync #(

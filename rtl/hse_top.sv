@@ -75,7 +75,9 @@ module hse_top
   logic egress_dp_rst;
   logic ring_rst_q;
   logic mode_hold;
+  logic port_hold;
   logic dp_stop;
+  logic port_stop;
 
   hse_reset_sync u_rst_sync (
     .clk         (clk),
@@ -96,8 +98,9 @@ module hse_top
   // about a cycle. The first stage is one register, the second and third have a copy for each destination:
   // every lane, the north band units, each band of the recirculation unit and the egress merge, so that
   // every lane and the top leave reset in the same cycle. The ports' early stops take two stages, one copy
-  // for the ingress and one for the egress, and close the ports a cycle ahead of the datapath reset. Each
-  // register is kept as its own cell: merged, one flop would drive the whole strip.
+  // for the ingress and one for the egress, and close the ports a cycle ahead of the datapath reset. They
+  // also keep the ports closed in scan and bist mode. Each register is kept as its own cell: merged, one
+  // flop would drive the whole strip.
   logic rst_early;
   logic stop_early;
   logic ingress_stop_early;
@@ -112,11 +115,12 @@ module hse_top
   logic recirc_south_rst;
 
   assign dp_stop = core_rst || mode_hold;
+  assign port_stop = core_rst || port_hold;
 
   (* keep *) always_ff @(posedge clk) rst_early <= core_rst;
   (* keep *) always_ff @(posedge clk) stop_early <= dp_stop;
-  (* keep *) always_ff @(posedge clk) ingress_stop_early <= dp_stop;
-  (* keep *) always_ff @(posedge clk) egress_stop_early <= dp_stop;
+  (* keep *) always_ff @(posedge clk) ingress_stop_early <= port_stop;
+  (* keep *) always_ff @(posedge clk) egress_stop_early <= port_stop;
 
   (* keep *) always_ff @(posedge clk) ingress_stop <= ingress_stop_early;
   (* keep *) always_ff @(posedge clk) egress_stop <= egress_stop_early;
@@ -149,6 +153,7 @@ module hse_top
     .mode_tck       (tap_mode),
     .bist_mode      (bist_mode),
     .mode_hold      (mode_hold),
+    .port_hold      (port_hold),
     .bist_start_tck (tap_bist_start),
     .bist_start     (bist_start),
     .lane_done      (lane_bist_done),

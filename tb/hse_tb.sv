@@ -138,6 +138,7 @@ module hse_tb;
   `include "hse_tb_stream.svh"
   `include "hse_tb_ring.svh"
   `include "hse_tb_tap.svh"
+  `include "hse_tb_mode_ports.svh"
   `include "hse_tb_tests.svh"
   `include "hse_tb_lanes.svh"
 

@@ -758,6 +758,7 @@ task automatic test_mode();
   stop_background();
   wait_drain();
   check_counters();
+  test_mode_ports();
 endtask
 
 // REGISTER RING
