@@ -87,10 +87,11 @@ module hse_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The update stages change on the falling edge of tck, in Test-Logic-Reset and in the Update states.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
-    end else if (state_next == TEST_LOGIC_RESET) begin
+    end else if (state == TEST_LOGIC_RESET) begin
       ir <= IR_IDCODE;
     end else if (state == UPDATE_IR) begin
       ir <= ir_shift;
@@ -127,11 +128,11 @@ module hse_tap #(
 
   // MODE AND BIST START
   // A write of the reserved mode code 11 leaves the mode unchanged.
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mode <= hse_pkg::MODE_FUNC;
       bist_start <= 1'b0;
-    end else if (state_next == TEST_LOGIC_RESET) begin
+    end else if (state == TEST_LOGIC_RESET) begin
       mode <= hse_pkg::MODE_FUNC;
       bist_start <= 1'b0;
     end else if (state == UPDATE_DR) begin

@@ -2,6 +2,7 @@
 localparam int MODE_FOLLOW_EDGES = 3;   // clk edges from a MODE change to the synchronized mode
 localparam int MODE_HOLD_CYCLES = 16;
 localparam int MODE_READY_CYCLES = 24;  // clk cycles from Update-DR back to func until ing_tready
+localparam int MODE_CLOSE_EDGES = 8;    // clk edges from Update-DR out of func until ing_tready is low
 localparam int MODE_CLOSED_CYCLES = 200;
 
 bit ports_closed = 1'b0;   // ing_tready and egr_tvalid must stay low
@@ -33,6 +34,28 @@ task automatic edges_until_ready(input logic value, input int limit, output int 
   start = cycle;
   do @(negedge clk); while (ing_tready !== value && cycle - start <= limit);
   edges = cycle - start;
+endtask
+
+// MODE CHANGE TIMING
+// Taken from the falling edge of tck in Update-DR, on an idle engine in func.
+task automatic check_mode_timing();
+  int edges;
+  if (ing_tready !== 1'b1) bench_error("ing_tready low on an idle engine before the MODE write");
+
+  tap_write_mode_at_update(MODE_BIST);
+  edges_until_ready(1'b0, MODE_CLOSE_EDGES + 16, edges);
+  if (edges > MODE_CLOSE_EDGES)
+    bench_error($sformatf("ing_tready fell %0d clk edges after Update-DR into bist, limit %0d", edges, MODE_CLOSE_EDGES));
+  wait_cycles(MODE_SETTLE);
+  if (ing_tready !== 1'b0) bench_error("ing_tready high in bist mode");
+
+  tap_write_mode_at_update(MODE_FUNC);
+  edges_until_ready(1'b1, MODE_READY_CYCLES + 16, edges);
+  if (edges < MODE_FOLLOW_EDGES + MODE_HOLD_CYCLES)
+    bench_error($sformatf("ing_tready rose %0d clk edges after Update-DR into func, inside the hold", edges));
+  if (edges > MODE_READY_CYCLES)
+    bench_error($sformatf("ing_tready rose %0d clk edges after Update-DR into func, limit %0d", edges, MODE_READY_CYCLES));
+  $display("ing_tready back %0d clk edges after Update-DR into func", edges);
 endtask
 
 // PORTS IN SCAN AND BIST MODE

@@ -539,6 +539,7 @@ task automatic test_tap();
   stop_background();
   wait_drain();
   check_counters();
+  check_mode_timing();
 endtask
 
 // MODE CHANGES AND BIST
