@@ -547,6 +547,7 @@ task automatic test_tap();
   stop_background();
   wait_drain();
   check_counters();
+  check_mode_timing();
 endtask
 
 // MODE CHANGES AND BIST
@@ -766,6 +767,7 @@ task automatic test_mode();
   stop_background();
   wait_drain();
   check_counters();
+  test_mode_ports();
 endtask
 
 // REGISTER RING
