@@ -316,8 +316,9 @@ bit first, and ``tdo`` changes on the falling edge of ``tck``.
      - 1
      - EXTEST and SAMPLE/PRELOAD included
 
-A change of mode holds the datapath in reset for 16 ``clk`` cycles with
-``ing_tready`` and ``egr_tvalid`` low. Counters, configuration and BIST results
+A change of mode holds the datapath in reset for 16 ``clk`` cycles.
+``ing_tready`` and ``egr_tvalid`` stay low during that hold and for as long as
+the mode is scan or bist. Counters, configuration and BIST results
 are kept. A mode change follows this procedure:
 
 1. Stop ingress at a packet boundary.

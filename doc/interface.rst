@@ -718,12 +718,13 @@ defined.
    * - 0100
      - MODE
      - 2
-     - test mode. Captures the current value, takes the shifted value on Update-DR
+     - test mode. Captures the current value, takes the shifted value on the
+       falling edge of ``tck`` in Update-DR
    * - 0101
      - BIST_START
      - 1
-     - start level. Captures the current value, takes the shifted value on
-       Update-DR
+     - start level. Captures the current value, takes the shifted value on the
+       falling edge of ``tck`` in Update-DR
    * - 0110
      - BIST_STATUS
      - 29 x ``LANES``

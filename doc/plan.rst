@@ -480,7 +480,8 @@ minimum lengths in interface.rst come from the following sums:
   each lane, one for the north band units, one for each band of the
   recirculation unit and one for the egress merge. The ports' early stop takes
   two stages, one copy for the ingress and one for the egress, so the ports
-  still close a cycle ahead of the datapath reset. The rest covers the nodes'
+  still close a cycle ahead of the datapath reset. The early stops also stay
+  asserted while the mode register or its synchronized copy is scan or bist. The rest covers the nodes'
   reload of the configuration, which runs while the reset is asserted. A reload
   is one handshake, a request synchronized into ``ring_clk`` and the data and
   acknowledge back, about 5 ``ring_clk`` cycles at 250 MHz. In all the logic
@@ -960,7 +961,9 @@ ring nodes take the same results into their snapshot.
 
 The TAP controller, instruction register, MODE and BIST_START are non-scan flops
 (``DFFASRHQNx1``) cleared asynchronously by ``trst_n``, so with ``trst_n`` low and
-``tck`` parked the block comes up in func, also in four-state simulation. A
+``tck`` parked the block comes up in func, also in four-state simulation. The
+instruction register, MODE and BIST_START load on the falling edge of ``tck``, in
+Test-Logic-Reset, Update-IR and Update-DR, as IEEE 1149.1 updates its registers. A
 tester may drive TRST, then Run-Test/Idle, then a Shift-IR without losing the
 instruction. The block has no pads, so there is no boundary register, and EXTEST
 and SAMPLE/PRELOAD select BYPASS.

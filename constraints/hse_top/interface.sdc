@@ -47,7 +47,7 @@ set tck_arrival [at_mean_arrival tck]
 set_input_delay {*}$tck_arrival -max 10000 [get_ports {tms tdi}]
 set_input_delay {*}$tck_arrival -min 0 [get_ports {tms tdi}]
 # trst_n is asynchronous and is released with tck stopped. A 2 ns budget leaves the falling-edge
-# TDO flop most of half a period for recovery.
+# TAP flops (TDO, the instruction register, MODE and BIST_START) most of half a period for recovery.
 set_input_delay {*}$tck_arrival -max 2000 [get_ports trst_n]
 set_input_delay {*}$tck_arrival -min 0 [get_ports trst_n]
 # TDO changes on the falling edge, and the next device takes it on the rising edge half a period
