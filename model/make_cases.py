@@ -203,20 +203,20 @@ class Builder:
         return packet[:present]
 
     def ipv4_error(self, kind, code, rest, inner_protocol=PROTO_UDP, present=28, tags=0, options=0,
-                   inner_options=0, inner_fragment=0x4000, inner_version=4):
+                   inner_options=0, inner_fragment=0x4000, inner_version=4, pad=0):
         router, translator = self.ipv4_address(), self.ipv4_address()
         inner = self.ipv4_inner(inner_protocol, present, inner_options, inner_fragment, translator, inner_version)
         message = seal(PROTO_ICMP, bytes([kind, code, 0, 0]) + rest + inner, router, translator)
         packet = ipv4_packet(PROTO_ICMP, message, router, translator, tos=self.rng.bits(8), ttl=self.rng.between(1, 255),
                              ident=self.rng.bits(16), fragment=0, options=self.ipv4_options(options))
-        return self.ethernet(tags, ETHERTYPE_IPV4) + packet
+        return self.ethernet(tags, ETHERTYPE_IPV4) + packet + self.rng.data(pad)
 
-    def ipv6_error(self, kind, code, rest, inner_next_header=PROTO_UDP, present=48, tags=0):
+    def ipv6_error(self, kind, code, rest, inner_next_header=PROTO_UDP, present=48, tags=0, pad=0):
         router, host = self.ipv6_translated(), self.ipv6_source()
         inner = self.ipv6_inner(inner_next_header, present)
         message = seal(PROTO_ICMPV6, bytes([kind, code, 0, 0]) + rest + inner, router, host)
         packet = ipv6_packet(PROTO_ICMPV6, message, router, host, tclass=self.rng.bits(8), hop=self.rng.between(1, 255))
-        return self.ethernet(tags, ETHERTYPE_IPV6) + packet
+        return self.ethernet(tags, ETHERTYPE_IPV6) + packet + self.rng.data(pad)
 
 
 def reseal(frame):
@@ -564,7 +564,48 @@ def errors_set(seed):
     for target in OUTER_SUMS:
         frame, addr = outer_sum_error(build, target)
         shrink(frame, "two_pass", addr=addr, port_en=0)
+
+    # packet too big with a 32-bit MTU around the ICMPv4 limit of 65,535 + 20
+    for mtu in (65535, 65536, 65537, 65554, 65555, 65556, 0x1FFFF, 0x20000, 0x20013, 0xFFFFFFFF):
+        shrink(build.ipv6_error(2, 0, mtu.to_bytes(4, "big"), PROTO_UDP), "two_pass")
+
+    # embedded packets that end before their header or rewritten port, with Ethernet padding behind them
+    for protocol, present, pad, tags, port_en, expect in ((PROTO_UDP, 19, 1, 0, 0, "inner_unsupported"),
+                                                          (PROTO_UDP, 19, 9, 2, 0, "inner_unsupported"),
+                                                          (PROTO_TCP, 21, 3, 0, 1, "inner_unsupported"),
+                                                          (PROTO_UDP, 20, 2, 1, 1, "inner_unsupported"),
+                                                          (PROTO_ICMP, 20, 4, 0, 1, "inner_unsupported"),
+                                                          (PROTO_ICMP, 25, 3, 0, 1, "inner_unsupported"),
+                                                          (PROTO_UDP, 22, 3, 0, 1, "two_pass"),
+                                                          (PROTO_ICMP, 26, 5, 1, 1, "two_pass")):
+        grow(build.ipv4_error(11, 0, bytes(4), protocol, present=present, tags=tags, pad=pad), expect, port_en=port_en)
+    for next_header, present, pad, tags, port_en, expect in ((PROTO_UDP, 38, 2, 0, 0, "inner_unsupported"),
+                                                             (PROTO_TCP, 39, 6, 1, 0, "inner_unsupported"),
+                                                             (PROTO_UDP, 43, 2, 0, 1, "inner_unsupported"),
+                                                             (PROTO_TCP, 42, 5, 2, 1, "inner_unsupported"),
+                                                             (PROTO_UDP, 44, 2, 0, 1, "two_pass")):
+        shrink(build.ipv6_error(3, 0, bytes(4), next_header, present=present, tags=tags, pad=pad), expect,
+               port_en=port_en)
+
+    # L4 headers cut short by the IP length, with Ethernet padding behind them
+    for protocol, length in ((PROTO_UDP, 4), (PROTO_TCP, 12), (PROTO_TCP, 19), (PROTO_ICMP, 6)):
+        grow(cut_short(build.ipv4_frame(64, protocol, build.rng.below(3)), length), "unsupported")
+    for next_header, length in ((PROTO_UDP, 6), (PROTO_TCP, 12), (PROTO_ICMPV6, 4)):
+        shrink(cut_short(build.ipv6_frame(90, next_header, build.rng.below(3)), length), "unsupported")
     return cases
+
+
+def cut_short(frame, length):
+    """Sets the IP length to a payload of length bytes, so that the bytes behind it become padding."""
+    data = bytearray(frame)
+    l3, ethertype = nat64.find_l3(data)
+    if ethertype == ETHERTYPE_IPV4:
+        put16(data, l3 + 2, 4 * (data[l3] & 15) + length)
+        put16(data, l3 + 10, 0)
+        put16(data, l3 + 10, checksum(data[l3:l3 + 4 * (data[l3] & 15)]))
+    else:
+        put16(data, l3 + 4, length)
+    return bytes(data)
 
 
 # Header sums (the complement of the checksum) of the first pass's outer IPv4 header. Adding the

@@ -191,6 +191,35 @@ class Errors(unittest.TestCase):
         self.assertEqual(result.recirculated[58:62].hex(), "00010013")
         self.assertEqual(result.frame[58:62].hex(), "00010013")
 
+    def test_mtu_saturation(self):
+        build = Builder(21)
+        for mtu, want in ((65535, 65515), (65536, 65516), (65554, 65534), (65555, 65535), (0x20000, 65535)):
+            result = translate(build.ipv6_error(2, 0, mtu.to_bytes(4, "big")), make_user(to_ipv4=1))
+            self.assertEqual(int.from_bytes(result.frame[38:42], "big"), want, mtu)
+
+    def test_padded_embedded_packet(self):
+        build = Builder(22)
+        short = build.ipv4_error(11, 0, bytes(4), nat64.PROTO_UDP, present=19, pad=1)
+        self.assertEqual(len(short), 62)
+        short6 = build.ipv6_error(3, 0, bytes(4), nat64.PROTO_UDP, present=38, pad=2)
+        port = build.ipv4_error(11, 0, bytes(4), nat64.PROTO_TCP, present=21, pad=3)
+        for frame, user in ((short, make_user()), (short6, make_user(to_ipv4=1)), (port, make_user(port_en=1))):
+            result = translate(frame, user)
+            self.assertTrue(result.two_pass)
+            self.assertEqual(result.drop, nat64.UNSUPPORTED)
+        kept = build.ipv4_error(11, 0, bytes(4), nat64.PROTO_UDP, present=22, pad=3)
+        out = translate(kept, make_user(port_en=1, port=0xBEEF)).frame
+        self.assertEqual(len(out), len(kept) + 40)
+        self.assertEqual(out[-3:], kept[-3:])
+        self.assertEqual(out[102:104].hex(), "beef")
+
+    def test_short_l4_header(self):
+        build = Builder(23)
+        for frame, to_ipv4 in ((make_cases.cut_short(build.ipv4_frame(64, nat64.PROTO_TCP), 12), 0),
+                               (make_cases.cut_short(build.ipv4_frame(64, nat64.PROTO_UDP), 4), 0),
+                               (make_cases.cut_short(build.ipv6_frame(90, nat64.PROTO_UDP), 6), 1)):
+            self.assertEqual(translate(frame, make_user(to_ipv4=to_ipv4)).drop, nat64.UNSUPPORTED)
+
     def test_inner_options_window(self):
         build = Builder(20)
         kept = translate(build.ipv4_error(3, 3, bytes(4), nat64.PROTO_UDP, present=40, inner_options=12), make_user())
