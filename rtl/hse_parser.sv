@@ -381,11 +381,13 @@ module hse_parser
   logic [7:0]  pointer_out;
   logic        pointer_ok;
   logic [16:0] mtu_up;
+  logic [17:0] mtu_down;
 
   assign icmp_type = l4_word[0][15:8];
   assign icmp_code = l4_word[0][7:0];
   assign pointer_in = x4 ? l4_word[2][15:8] : l4_word[3][7:0];
   assign mtu_up = {1'b0, l4_word[3]} + 17'd20;
+  assign mtu_down = {1'b0, l4_word[2][0], l4_word[3]} - 18'd20;
 
   always_comb begin
     pointer_out = 8'd0;
@@ -496,12 +498,16 @@ module hse_parser
           new_type = 8'd3;
           new_code = 8'd4;
           rest_write = 1'b1;
-          if (l4_word[2] != 16'd0)
+
+          // The 32-bit MTU less 20 saturates at the 16-bit ICMPv4 field.
+          if (l4_word[2][15:1] != 15'd0)
             rest_lo = 16'hFFFF;
-          else if (l4_word[3] < 16'd20)
+          else if (mtu_down[17])
             rest_lo = 16'd0;
+          else if (mtu_down[16])
+            rest_lo = 16'hFFFF;
           else
-            rest_lo = l4_word[3] - 16'd20;
+            rest_lo = mtu_down[15:0];
         end
         8'd3: begin
           icmp_error = 1'b1;
