@@ -365,7 +365,7 @@ module hse_parser
       l4_word[k] = {l4_bytes[16*k +: 8], l4_bytes[16*k+8 +: 8]};
   end
 
-  assign l4_missing = ({1'b0, p1_xl4} + 9'd8) > {2'b00, p1_window_bytes};
+  assign l4_missing = p1_ulen < (is_tcp ? 16'd20 : 16'd8);
 
   // ICMP TYPE MAPPING
   logic [7:0]  icmp_type;
@@ -677,19 +677,29 @@ module hse_parser
   assign v4_dst = p1_second ? p1_user[U_ADDR_LO +: 32] : dst_lo;
 
   // STAGE 2 REGISTERS
-  logic unsupported;
-  logic inner_ok;
+  logic        unsupported;
+  logic        inner_ok;
+  logic [16:0] packet_end;
+  logic [7:0]  header_end;
+  logic [8:0]  port_end;
+
+  // The embedded packet of a second pass ends with the outer IP packet, and Ethernet padding
+  // behind it in the window is no part of it.
+  assign packet_end = {12'd0, p1_l3} + {1'b0, p1_olen} + (to_ipv4 ? 17'd0 : 17'd40);
+  assign header_end = {1'b0, p1_xoff} + {2'b00, p1_xlen};
+  assign port_end = {1'b0, port_pos} + 9'd2;
 
   always_comb begin
     inner_ok = 1'b1;
     if (p1_second) begin
-      inner_ok = ({1'b0, p1_xoff} + {2'b00, p1_xlen} <= {1'b0, p1_window_bytes}) &&
+      inner_ok = (header_end <= {1'b0, p1_window_bytes}) && ({9'd0, header_end} <= packet_end) &&
                  (p1_xlen <= 6'd40) &&
-                 (!p1_user[U_PORT_EN] || !port_ok || ({1'b0, port_pos} + 9'd2 <= {2'b00, p1_window_bytes}));
+                 (!p1_user[U_PORT_EN] || !port_ok ||
+                  ((port_end <= {2'b00, p1_window_bytes}) && ({8'd0, port_end} <= packet_end)));
 
       // An identifier is rewritten only in an echo, so the ICMP type must have arrived.
       if (x4 && is_icmp && p1_user[U_PORT_EN])
-        inner_ok = inner_ok && (p1_xl4 < {1'b0, p1_window_bytes});
+        inner_ok = inner_ok && (p1_xl4 < {1'b0, p1_window_bytes}) && ({9'd0, p1_xl4} < packet_end);
       if (!x4)
         inner_ok = inner_ok && (is_tcp || is_udp || is_icmp);
     end
