@@ -737,7 +737,7 @@ def lanes_set(seed):
 
 
 # Prefix entries whose word sums carry along long runs of bits: six random words, then word pairs that sum to
-# 0x10000, 0x107FF and 0x1000F. Each entry takes every table index in turn, since every index has its own adder.
+# 0x10000, 0x107FF and 0x1000F. Each entry takes every table index in turn, so that every select of the table sees it.
 CARRY_ENTRIES = (
     bytes.fromhex("cdd2478c64fff5f8ebacaf7b"),
     bytes.fromhex("1f7be085") + bytes(8),

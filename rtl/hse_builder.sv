@@ -5,9 +5,6 @@ module hse_builder
   input  logic         clk,
   input  logic         rst,
 
-  // PREFIX TABLE
-  input  logic [383:0] prefix,
-
   // PARSED BEATS
   input  logic         in_valid,
   input  logic         in_sop,
@@ -49,7 +46,9 @@ module hse_builder
   input  logic [15:0]  in_port_old,
   input  logic         in_cks_en,
   input  logic [7:0]   in_cks_pos,
-  input  logic [15:0]  in_sum [6],
+  input  logic [15:0]  in_sum [8],
+  input  logic [95:0]  in_src_prefix,
+  input  logic [95:0]  in_dst_prefix,
   input  logic [31:0]  in_v4_sum,
   input  logic         in_unsupported,
   input  logic         in_zero_udp,
@@ -150,15 +149,11 @@ module hse_builder
   logic        port_en;
   logic [15:0] port;
   logic [31:0] addr;
-  logic [1:0]  src_sel;
-  logic [1:0]  dst_sel;
   logic        first;
 
   assign translate = in_user[U_TRANSLATE];
   assign to_ipv4 = in_user[U_TO_IPV4];
   assign port_en = in_user[U_PORT_EN];
-  assign src_sel = in_user[U_SRC_SEL_LO +: 2];
-  assign dst_sel = in_user[U_DST_SEL_LO +: 2];
   assign port = in_user[U_PORT_LO +: 16];
   assign addr = in_user[U_ADDR_LO +: 32];
   assign first = !in_second;
@@ -227,7 +222,7 @@ module hse_builder
   logic [15:0] rest_hi_negated;
   logic [15:0] rest_lo_negated;
   logic [15:0] cks_old_negated;
-  logic [223:0] delta_terms;
+  logic [255:0] delta_terms;
   logic [31:0]  delta;
 
   assign port_old_negated = ~in_port_old;
@@ -237,18 +232,18 @@ module hse_builder
   assign cks_old_negated = ~in_cks_old;
 
   always_comb begin
-    delta_terms = 224'd0;
-    for (int k = 0; k < 6; k++)
+    delta_terms = 256'd0;
+    for (int k = 0; k < 8; k++)
       delta_terms[16*k +: 16] = in_sum[k];
     if (write_en[W_PORT])
-      delta_terms[96 +: 32] = {port_old_negated, port};
+      delta_terms[128 +: 32] = {port_old_negated, port};
     if (write_en[W_TC])
-      delta_terms[128 +: 32] = {tc_old_negated, in_icmp_tc};
+      delta_terms[160 +: 32] = {tc_old_negated, in_icmp_tc};
     if (write_en[W_REST_HI])
-      delta_terms[160 +: 64] = {rest_lo_negated, in_rest_lo, rest_hi_negated, in_rest_hi};
+      delta_terms[192 +: 64] = {rest_lo_negated, in_rest_lo, rest_hi_negated, in_rest_hi};
   end
 
-  assign delta = pair_sum({96'd0, delta_terms});
+  assign delta = pair_sum({64'd0, delta_terms});
 
   // NEW HEADER
   logic [95:0]  src_prefix;
@@ -268,10 +263,10 @@ module hse_builder
   // Table words hold the earlier wire byte in their upper half.
   always_comb begin
     for (int j = 0; j < 6; j++) begin
-      src_prefix[16*j +: 8] = prefix[96*int'(src_sel) + 16*j + 8 +: 8];
-      src_prefix[16*j+8 +: 8] = prefix[96*int'(src_sel) + 16*j +: 8];
-      dst_prefix[16*j +: 8] = prefix[96*int'(dst_sel) + 16*j + 8 +: 8];
-      dst_prefix[16*j+8 +: 8] = prefix[96*int'(dst_sel) + 16*j +: 8];
+      src_prefix[16*j +: 8] = in_src_prefix[16*j + 8 +: 8];
+      src_prefix[16*j+8 +: 8] = in_src_prefix[16*j +: 8];
+      dst_prefix[16*j +: 8] = in_dst_prefix[16*j + 8 +: 8];
+      dst_prefix[16*j+8 +: 8] = in_dst_prefix[16*j +: 8];
     end
   end
 
@@ -370,7 +365,7 @@ module hse_builder
     end
   end
 
-  assign cks_total = in_sop ? pair_sum({80'd0, cks_old_negated, delta_terms}) :
+  assign cks_total = in_sop ? pair_sum({48'd0, cks_old_negated, delta_terms}) :
                               pair_sum({272'd0, cks_old_negated, held_delta});
 
   logic         b1_valid;

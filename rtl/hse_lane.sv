@@ -115,7 +115,9 @@ module hse_lane
   logic [15:0]    parse_port_old;
   logic           parse_cks_en;
   logic [7:0]     parse_cks_pos;
-  logic [15:0]    parse_sum [6];
+  logic [15:0]    parse_sum [8];
+  logic [95:0]    parse_src_prefix;
+  logic [95:0]    parse_dst_prefix;
   logic [31:0]    parse_v4_sum;
   logic           parse_unsupported;
   logic           parse_zero_udp;
@@ -264,6 +266,8 @@ module hse_lane
     .out_cks_en       (parse_cks_en),
     .out_cks_pos      (parse_cks_pos),
     .out_sum          (parse_sum),
+    .out_src_prefix   (parse_src_prefix),
+    .out_dst_prefix   (parse_dst_prefix),
     .out_v4_sum       (parse_v4_sum),
     .out_unsupported  (parse_unsupported),
     .out_zero_udp     (parse_zero_udp)
@@ -272,7 +276,6 @@ module hse_lane
   hse_builder u_builder (
     .clk              (clk),
     .rst              (dp_rst),
-    .prefix           (prefix),
     .in_valid         (parse_valid),
     .in_sop           (parse_sop),
     .in_eop           (parse_eop),
@@ -312,6 +315,8 @@ module hse_lane
     .in_cks_en        (parse_cks_en),
     .in_cks_pos       (parse_cks_pos),
     .in_sum           (parse_sum),
+    .in_src_prefix    (parse_src_prefix),
+    .in_dst_prefix    (parse_dst_prefix),
     .in_v4_sum        (parse_v4_sum),
     .in_unsupported   (parse_unsupported),
     .in_zero_udp      (parse_zero_udp),

@@ -60,7 +60,9 @@ module hse_parser
   output logic [15:0]  out_port_old,
   output logic         out_cks_en,
   output logic [7:0]   out_cks_pos,
-  output logic [15:0]  out_sum [6],      // carry-save pairs of the checksum change
+  output logic [15:0]  out_sum [8],      // carry-save pairs of the checksum change
+  output logic [95:0]  out_src_prefix,   // table words of the selected entries, zero towards IPv4
+  output logic [95:0]  out_dst_prefix,
   output logic [31:0]  out_v4_sum,       // carry-save pair of a built IPv4 header
   output logic         out_unsupported,
   output logic         out_zero_udp
@@ -73,7 +75,7 @@ module hse_parser
 
   // ONES-COMPLEMENT SUMS
   // Carry-save tree whose carry out of bit 15 wraps into bit 0, so every partial sum stays 16 bits
-  // wide. Unused terms are zero and fold away, and the pair is resolved later by ones_add.
+  // wide. Unused terms are zero and fold away, and the builder resolves the pairs.
   function automatic logic [31:0] pair_sum(input logic [319:0] terms);
     logic [15:0] level [20];
     logic [15:0] reduced [20];
@@ -109,38 +111,6 @@ module hse_parser
     pair_sum = {level[1], level[0]};
   endfunction
 
-  // Prefix adder whose own carry out feeds back as the carry in.
-  function automatic logic [15:0] ones_add(input logic [31:0] pair);
-    logic [15:0] generate_bits;
-    logic [15:0] propagate_bits;
-    logic [15:0] half_sum;
-    logic [15:0] carry;
-    half_sum = pair[15:0] ^ pair[31:16];
-    generate_bits = pair[15:0] & pair[31:16];
-    propagate_bits = half_sum;
-    for (int span = 1; span < 16; span = span * 2) begin
-      for (int i = 15; i >= span; i--) begin
-        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    carry[0] = generate_bits[15];
-    for (int i = 1; i < 16; i++)
-      carry[i] = generate_bits[i-1] | (propagate_bits[i-1] & generate_bits[15]);
-    ones_add = half_sum ^ carry;
-  endfunction
-
-  // PREFIX SUMS
-  logic [31:0] prefix_pair [4];
-  logic [15:0] prefix_sum [4];
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      prefix_pair[e] <= pair_sum({224'd0, prefix[96*e +: 96]});
-      prefix_sum[e] <= ones_add(prefix_pair[e]);
-    end
-  end
-
   // STAGE 1: L3 OFFSET AND HEADER WINDOW
   logic [1023:0] window_in;
   logic          tag_one;
@@ -163,6 +133,8 @@ module hse_parser
   logic [15:0]   ulen;
   logic [6:0]    window_bytes;
   logic [7:0]    x_proto;
+  logic [95:0]   src_prefix_in;
+  logic [95:0]   dst_prefix_in;
 
   assign window_in = {256'd0, in_ahead, in_data};
   assign second_in = !in_fresh;
@@ -240,6 +212,11 @@ module hse_parser
   assign window_bytes = in_eop ? in_bytes : (7'd64 + {1'b0, in_ahead_bytes});
   assign x_proto = x_ipv4 ? xhdr[79:72] : xhdr[55:48];
 
+  // The pass takes its own copy of the two prefix entries, so that the address and the checksum
+  // change see the same version of a word that the ring rewrites.
+  assign src_prefix_in = to_ipv4_in ? 96'd0 : prefix[96*int'(in_user[U_SRC_SEL_LO +: 2]) +: 96];
+  assign dst_prefix_in = to_ipv4_in ? 96'd0 : prefix[96*int'(in_user[U_DST_SEL_LO +: 2]) +: 96];
+
   logic         p1_valid;
   logic         p1_sop;
   logic         p1_eop;
@@ -264,6 +241,8 @@ module hse_parser
   logic         p1_tcp;
   logic         p1_udp;
   logic         p1_icmp;
+  logic [95:0]  p1_src_prefix;
+  logic [95:0]  p1_dst_prefix;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -302,6 +281,8 @@ module hse_parser
       p1_tcp <= x_proto == 8'd6;
       p1_udp <= x_proto == 8'd17;
       p1_icmp <= x_proto == (x_ipv4 ? 8'd1 : 8'd58);
+      p1_src_prefix <= src_prefix_in;
+      p1_dst_prefix <= dst_prefix_in;
     end
   end
 
@@ -610,8 +591,6 @@ module hse_parser
   // Terms that lower the checksum enter as complemented words, so every group stays a plain sum.
   logic [15:0] addr_hi;
   logic [15:0] addr_lo;
-  logic [15:0] src_prefix;
-  logic [15:0] dst_prefix;
   logic [19:0] word_mask;
   logic        word_negate;
   logic [15:0] term [20];
@@ -626,8 +605,6 @@ module hse_parser
 
   assign addr_hi = p1_user[U_ADDR_LO+16 +: 16];
   assign addr_lo = p1_user[U_ADDR_LO +: 16];
-  assign src_prefix = prefix_sum[p1_user[U_SRC_SEL_LO +: 2]];
-  assign dst_prefix = prefix_sum[p1_user[U_DST_SEL_LO +: 2]];
   assign v6_next = (proto == 8'd1) ? 8'd58 : proto;
   assign growth = 16'd40 - {10'd0, p1_xlen};
   assign ulen_negated = ~p1_ulen;
@@ -640,10 +617,10 @@ module hse_parser
       if (x4 && is_icmp) begin
         word_mask = 20'h000C0;
         word_negate = 1'b0;
-        zero_terms = {32'd0, 16'd58, p1_ulen, addr_lo, addr_hi, dst_prefix, src_prefix};
+        zero_terms = {64'd0, 16'd58, p1_ulen, addr_lo, addr_hi};
       end else if (x4) begin
         word_mask = 20'h00300;
-        zero_terms = {64'd0, addr_lo, addr_hi, dst_prefix, src_prefix};
+        zero_terms = {96'd0, addr_lo, addr_hi};
       end else if (is_icmp) begin
         word_mask = 20'hFFFF0;
         zero_terms = {96'd0, 16'hFFC5, ulen_negated};
@@ -655,7 +632,7 @@ module hse_parser
       // The old IPv4 destination appears in the new header too, so both drop out.
       for (int k = 0; k < 20; k++)
         word_mask[k] = (k < 2 * int'(p1_xlen[5:2])) && (k != 8) && (k != 9);
-      zero_terms = {growth, addr_lo, addr_hi, dst_prefix, src_prefix, v6_next, ttl, p1_ulen, 4'h6, tos, 4'h0};
+      zero_terms = {32'd0, growth, addr_lo, addr_hi, v6_next, ttl, p1_ulen, 4'h6, tos, 4'h0};
     end else begin
       word_mask = 20'hFFFFF;
     end
@@ -773,6 +750,9 @@ module hse_parser
       {out_sum[1], out_sum[0]} <= pair_sum({192'd0, zero_terms});
       {out_sum[3], out_sum[2]} <= pair_sum({160'd0, head_terms[0]});
       {out_sum[5], out_sum[4]} <= pair_sum({160'd0, head_terms[1]});
+      {out_sum[7], out_sum[6]} <= pair_sum({128'd0, p1_dst_prefix, p1_src_prefix});
+      out_src_prefix <= p1_src_prefix;
+      out_dst_prefix <= p1_dst_prefix;
       // Total length is the upper-layer length plus 20, added here as part of the constant 16'h4014.
       out_v4_sum <= pair_sum({192'd0, v4_dst, v4_src, ttl, v4_proto, 16'h4014, p1_ulen, 8'h45, tos});
       out_unsupported <= unsupported;
