@@ -857,6 +857,7 @@ task automatic test_ring();
   end
   write_prefixes(defaults);
   for (int hop = 1; hop <= LANES; hop++) check_prefixes(hop, defaults);
+  test_prefix_race();
 
   // Default prefixes in use again
   packets = {};
