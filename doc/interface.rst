@@ -377,6 +377,9 @@ received it:
      - ``DROP_UNSUPPORTED``
    * - IPv6 next header other than 6, 17 or 58 (extension headers included)
      - ``DROP_UNSUPPORTED``
+   * - TCP, UDP or ICMP header cut short by the IP length (an IP payload below
+       20 bytes for TCP, 8 otherwise)
+     - ``DROP_UNSUPPORTED``
    * - IPv4 version not 4 or IHL below 5, IPv6 version not 6
      - ``DROP_UNSUPPORTED``
    * - direction mismatch (``to_ipv4`` = 1 with IPv4, or 0 with IPv6)
@@ -928,8 +931,8 @@ Concurrent requests
        previous snapshot
    * - configuration change and packets in flight
      - each 16-bit word changes for all later passes at one ``clk`` edge. A pass in
-       flight uses the old or the new word, and may see a prefix partly
-       rewritten. To change a prefix in service, write an entry that no binding
+       flight uses the old or the new word for both its address and its
+       checksum, and may see a prefix partly rewritten. To change a prefix in service, write an entry that no binding
        selects, then move the bindings to it
    * - ``LANE_ENABLE`` cleared for a busy lane
      - packets already dispatched finish. A pending second pass goes only to an

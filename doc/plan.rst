@@ -31,8 +31,9 @@ own select, which also has one register copy for each half.
 In the lane, ``hse_lane_in`` takes the selected segments and realigns a packet
 that starts in segment 1. ``hse_parser`` finds the L3 offset behind up to two VLAN
 tags, the IP version and header length, the L4 protocol and the checksum
-position. ``hse_builder`` builds the new header from the metadata and the prefix
-table, patches the ethertype, ports, ICMP type and code and the L4 checksum in
+position, and copies the two prefix entries that the pass selects, so that the
+address and the checksum of one pass read the same words. ``hse_builder`` builds
+the new header from the metadata and that copy, patches the ethertype, ports, ICMP type and code and the L4 checksum in
 place, and decides drop or recirculation. ``hse_shift_bank`` splices the new
 header into the beat stream, which is a byte rotation over two beats.
 ``hse_skid`` holds the output in its four SRAMs, or bypasses them when it is empty
