@@ -48,6 +48,14 @@ input_pct = [0.0, 40.0]
 name = "trst_n"
 input_ns = [0.0, 2.0]
 
+# SCAN INPUTS OUTSIDE THE SCAN MODES
+# func and bist keep the tester's 40% of the clk period on the scan inputs, so that no input goes
+# untimed there.
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+
 # SCAN
 # The lanes' scan_in pins are tied low in the RTL and rewired to the chains with the top's ports. The
 # ports key takes only the top's own ports, so those lane pins are held at the RTL's 0 instead: in
