@@ -259,5 +259,25 @@ top-check: top-place
 	python3 $(HSE_ROOT)/scripts/check_floorplan.py top --odb $(TOP_RESULTS)/3_place.odb \
 	  --config $(HSE_ROOT)/flow/top/config.mk --limits $(HSE_ROOT)/signoff/hse_top.limits.toml
 
+# HAND-OFF
+# The top's abstract and timing views, one corner a session as for the lane, from the final database
+# with the sign-off run's parasitics of that corner. The flow's constraints are read without the
+# clock ports' driving cell, which write_timing_model would count into every arc.
+TOP_VIEW_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_VIEW_PARASITICS ?= $(HSE_ROOT)/build/signoff/hse_top/parasitics
+TOP_VIEW_SDC = $(TOP_FINAL_RESULTS)/hse_top_views.sdc
+HSE_HANDOFF_CORNERS = slow:SS fast:FF
+
+top-views:
+	grep -v -E '^set_driving_cell .*\[get_ports \{(clk|ring_clk|tck)\}\]$$' $(basename $(TOP_VIEW_ODB)).sdc > $(TOP_VIEW_SDC)
+	for corner in $(HSE_HANDOFF_CORNERS); do \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$${corner%:*} run \
+	    RUN_SCRIPT=$(HSE_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$${corner%:*} \
+	    HSE_VIEW_ODB=$(TOP_VIEW_ODB) HSE_VIEW_SDC=$(TOP_VIEW_SDC) HSE_VIEW_SPEF=$(TOP_VIEW_PARASITICS)/$${corner#*:}.spef \
+	    || exit 1; \
+	done
+
+.PHONY: top-views
+
 .PHONY: FORCE
 FORCE:
