@@ -277,7 +277,39 @@ top-views:
 	    || exit 1; \
 	done
 
-.PHONY: top-views
+# Each sign-off mode written flat for each timing corner, as sign-off reads it, and read back in a
+# session of its own without sign-off's Tcl, where every port's slack must come out the same. The
+# timer works in single precision, so the two readings may differ by the 0.1 ps that is printed.
+# $(1) level, $(2) its flow command, $(3) its results, $(4) database or netlist, $(5) parasitics folder
+HSE_SDC_MODES = func shift capture bist
+define hse_flat_sdc
+	for mode in $(HSE_SDC_MODES); do for corner in $(HSE_HANDOFF_CORNERS); do \
+	  stem=$(3)/$(1)_$${mode}_$${corner#*:}; rm -f $$stem.sdc $$stem.*.ports; \
+	  for read_back in 0 1; do \
+	    $(2) FLOW_VARIANT=$(notdir $(3)) CORNERS=$${corner%:*} run \
+	      RUN_SCRIPT=$(HSE_ROOT)/flow/scripts/write_flat_sdc.tcl RUN_LOG_NAME_STEM=flat_sdc_$${mode}_$${corner#*:}_$$read_back \
+	      HSE_SDC_DESIGN=$(4) $(if $(5),HSE_SDC_SPEF=$(5)/$${corner#*:}.spef) \
+	      HSE_SDC_MODE=$(HSE_ROOT)/constraints/$(1)/$$mode.sdc HSE_SDC_OUT=$$stem.sdc \
+	      HSE_SDC_READ_BACK=$$read_back HSE_SDC_PORTS=$$stem.$$read_back.ports || exit 1; \
+	  done; \
+	  ! grep -q -- -reference_pin $$stem.sdc && paste -d ' ' $$stem.0.ports $$stem.1.ports | awk \
+	    '$$1 != $$6 {exit 1} {for (i = 2; i <= 5; i++) if ($$i != $$(i + 5) && ($$i - $$(i + 5))^2 > 0.011) exit 1}' \
+	    || { echo "$$stem.sdc: a reference pin is left, or the port timing differs when read back"; exit 1; }; \
+	done; done
+endef
+
+LANE_FLAT_SDC_DESIGN ?= $(LANE_FINAL_RESULTS)/6_final.odb
+LANE_FLAT_SDC_PARASITICS ?= $(HSE_ROOT)/build/signoff/hse_lane/parasitics
+TOP_FLAT_SDC_DESIGN ?= $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_FLAT_SDC_PARASITICS ?= $(HSE_ROOT)/build/signoff/hse_top/parasitics
+
+lane-flat-sdc:
+	$(call hse_flat_sdc,hse_lane,$(LANE_ORFS),$(LANE_FINAL_RESULTS),$(LANE_FLAT_SDC_DESIGN),$(LANE_FLAT_SDC_PARASITICS))
+
+top-flat-sdc:
+	$(call hse_flat_sdc,hse_top,$(TOP_ORFS),$(TOP_FINAL_RESULTS),$(TOP_FLAT_SDC_DESIGN),$(TOP_FLAT_SDC_PARASITICS))
+
+.PHONY: top-views lane-flat-sdc top-flat-sdc
 
 .PHONY: FORCE
 FORCE:
