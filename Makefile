@@ -103,15 +103,23 @@ own-checks:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, from the sign-off runs' own netlists and
-# parasitics.
+# parasitics. The SDC is each sign-off mode written flat for the slow and fast corner, with the port
+# delays as numbers. The flow's own constraints stay out of the hand-off.
+HANDOFF_SDC = $(foreach mode,func shift capture bist,$(foreach corner,SS FF,$(1)_$(mode)_$(corner).sdc))
+
 handoff:
+	$(MAKE) -f flow/flow.mk lane-flat-sdc top-views top-flat-sdc HSE_CORES=$(HSE_CORES) \
+	  LANE_FLAT_SDC_PARASITICS=$(abspath $(LANE_OUT))/parasitics TOP_FLAT_SDC_PARASITICS=$(abspath $(TOP_OUT))/parasitics \
+	  TOP_VIEW_PARASITICS=$(abspath $(TOP_OUT))/parasitics
+	rm -rf build/handoff/hse_lane build/handoff/hse_top
 	mkdir -p build/handoff/hse_lane build/handoff/hse_top
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/hse_lane.lef $(LANE_RESULTS)/hse_lane_slow.lib \
 	  $(LANE_RESULTS)/hse_lane_fast.lib $(LANE_RESULTS)/hse_lane_chains.json build/handoff/hse_lane/
 	cp $(LANE_OUT)/layout/final.v build/handoff/hse_lane/hse_lane.v
 	for corner in SS FF TT; do cp $(LANE_OUT)/parasitics/$$corner.spef build/handoff/hse_lane/hse_lane_$$corner.spef; done
-	cp constraints/hse_lane/*.sdc build/handoff/hse_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/hse_top_chains.json build/handoff/hse_top/
+	cp $(call HANDOFF_SDC,$(LANE_RESULTS)/hse_lane) build/handoff/hse_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/hse_top.lef $(TOP_RESULTS)/hse_top_slow.lib \
+	  $(TOP_RESULTS)/hse_top_fast.lib $(TOP_RESULTS)/hse_top_chains.json build/handoff/hse_top/
 	cp $(TOP_OUT)/layout/final.v build/handoff/hse_top/hse_top.v
 	for corner in SS FF TT; do cp $(TOP_OUT)/parasitics/$$corner.spef build/handoff/hse_top/hse_top_$$corner.spef; done
-	cp constraints/hse_top/*.sdc build/handoff/hse_top/
+	cp $(call HANDOFF_SDC,$(TOP_RESULTS)/hse_top) build/handoff/hse_top/
