@@ -99,21 +99,27 @@ lane-final: lane-$(if $(HSE_ECO),eco-route,route)
 	  --targets do-finish do-gds --make $(LANE_ORFS) FLOW_VARIANT=$(LANE_FINAL_VARIANT)
 
 # Timing views are written one corner a session: with both corners loaded, the fast view takes the
-# slow clock to output and hides hold misses at the top. HSE_VIEWS drops the clock ports' driving
-# cell, which a view would count into every arc. Until the lane is routed, the top can start from
+# slow clock to output and hides hold misses at the top. The stage's constraints are read without the
+# clock ports' driving cell, which write_timing_model would count into every arc, and with the stage's
+# extracted parasitics where the flow wrote them. Until the lane is routed, the top can start from
 # views of its placement (LANE_VIEW_SOURCE=3_place LANE_VIEW_AFTER=place).
 LANE_VIEW_SOURCE ?= 6_final
 LANE_VIEW_AFTER ?= final
 LANE_VIEW_VARIANT = $(if $(filter final,$(LANE_VIEW_AFTER)),$(LANE_FINAL_VARIANT),$(LANE_VARIANT))
 LANE_VIEW_RESULTS = $(LANE_WORK)/results/asap7/hse_lane/$(LANE_VIEW_VARIANT)
+LANE_VIEW_SDC = $(LANE_VIEW_RESULTS)/hse_lane_views.sdc
 
 # The typical view is for sign-off's power figure at the top; the flow itself reads slow and fast.
 lane-views: lane-$(LANE_VIEW_AFTER)
+	grep -v -E '^set_driving_cell .*\[get_ports \{(clk|ring_clk)\}\]$$' $(LANE_VIEW_RESULTS)/$(LANE_VIEW_SOURCE).sdc > $(LANE_VIEW_SDC)
 	$(foreach corner,slow fast typical,$(HSE_STAGE) --hash $(LANE_STATE)/views_$(corner).sha256 \
 	  --after $(LANE_STATE)/$(LANE_VIEW_AFTER).sha256 --result $(LANE_VIEW_RESULTS)/hse_lane_$(corner).lib \
-	  --settings '$(LANE_VIEW_SOURCE)' --inputs $(wildcard $(HSE_ROOT)/constraints/hse_lane/*.sdc) \
-	  --targets do-generate_abstract --make $(LANE_ORFS) FLOW_VARIANT=$(LANE_VIEW_VARIANT) CORNERS=$(corner) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) \
-	  HSE_VIEWS=1 TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' &&) true
+	  --settings '$(LANE_VIEW_SOURCE)' --inputs $(LANE_VIEW_SDC) $(HSE_ROOT)/flow/scripts/write_views.tcl \
+	  --targets run --make $(LANE_ORFS) FLOW_VARIANT=$(LANE_VIEW_VARIANT) CORNERS=$(corner) \
+	  RUN_SCRIPT=$(HSE_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  HSE_VIEW_ODB=$(LANE_VIEW_RESULTS)/$(LANE_VIEW_SOURCE).odb HSE_VIEW_SDC=$(LANE_VIEW_SDC) \
+	  $$(test -f $(LANE_VIEW_RESULTS)/$(LANE_VIEW_SOURCE).spef && echo HSE_VIEW_SPEF=$(LANE_VIEW_RESULTS)/$(LANE_VIEW_SOURCE).spef) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' &&) true
 
 # Chain definitions for the test program, traced from the database and checked against it.
 LANE_CHAINS = $(LANE_VIEW_RESULTS)/hse_lane_chains.json

@@ -8,13 +8,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # DRIVERS AND LOADS
-# A timing view would carry the clock ports' driving cell into every arc, so the views are written
-# with HSE_VIEWS set and the clocks left ideal at the port.
-if {[info exists ::env(HSE_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+# A timing view would carry the clock ports' driving cell into every arc, so the flow's view step
+# drops the clock ports' line from the stage's written constraints.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
