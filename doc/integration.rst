@@ -408,8 +408,13 @@ Hand-off views
 databases and the sign-off runs' netlists and parasitics: GDS, LEF, slow and
 fast Liberty, the final netlist, SPEF at the SS, FF and TT corners, the chain and
 lockup definitions, and one SDC per sign-off mode (``func``, ``shift``,
-``capture``, ``bist``), written flat with the port delays as numbers. The
-implementation constraint ``flow.sdc`` is not part of the hand-off. The TAP and
+``capture``, ``bist``) and corner (SS and FF), written flat with the port delays
+as numbers (``hse_top_func_SS.sdc`` and so on). Each flat file counts its port
+delays from the ideal clock edge with the clocks propagated at its own corner,
+so it is read with that corner's parasitics. The flow reads each file back
+without the sign-off tool's Tcl and compares every port's slack with the
+original. The implementation constraint ``flow.sdc`` is not part of the
+hand-off. The TAP and
 BIST description is given here and in interface.rst.
 
 The views come from the best routed databases, which are not signed off: the

@@ -243,10 +243,15 @@ free disk first and stops under 4 GB: a CI run once failed at the lane's `write_
 
 Other targets: `make cases` regenerates the case files; `make -f flow/flow.mk` with `lane-place`,
 `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-views`, `lane-chains`, `top-netlist`,
-`top-place` to `top-final` and `top-chains` runs the flow by stage, each redone only when the
-content of its inputs changes. `make signoff` rebuilds both levels to GDS and runs `signoff` whole
-at each level and the project's own checks, and `make handoff` collects GDS, LEF, Liberty, netlists,
-SPEF, SDC and chain files into `build/handoff`. `make signoff` has not been run to its end yet.
+`top-place` to `top-final`, `top-chains`, `top-views`, `lane-flat-sdc` and `top-flat-sdc` runs the
+flow by stage, each redone only when the content of its inputs changes. `make signoff` rebuilds both
+levels to GDS and runs `signoff` whole at each level and the project's own checks. After it,
+`make handoff` writes the top's abstract and its slow and fast timing views, and each sign-off mode's
+constraints flat for the SS and FF corners at both levels (read back and compared port by port),
+and collects them with the GDS, LEF, Liberty, netlists, SPEF and chain files into `build/handoff`;
+the implementation constraints (`flow.sdc`) stay out. `make signoff` and `make handoff` have not
+been run to their end; the new view and constraint targets ran only on stand-ins (the top's global
+placement and the lane's placement, with placement parasitics).
 
 | folder | contents |
 |---|---|
