@@ -43,8 +43,9 @@ module hse_ingress
 
   // ICMP CLASS
   // The protocol byte lies at most at byte 31 (IPv4 behind two tags), so the first segment decides.
-  // An echo request or reply never recirculates. When the packet starts in segment 0 and has no IPv4
-  // options, its ICMP type byte (byte 62 at most) is in the same beat, and an echo takes no ICMP token.
+  // An echo request or reply never recirculates. When the packet starts in segment 0 of a beat with both
+  // segments valid and has no IPv4 options, its ICMP type byte (byte 62 at most) is in the same beat, and
+  // an echo takes no ICMP token.
   logic [255:0] start_segment;
   logic [63:0]  start_user;
   logic [15:0]  type_0;
@@ -94,7 +95,7 @@ module hse_ingress
     end
   end
 
-  assign new_echo = new_sop[0]
+  assign new_echo = new_sop[0] && ing_tvalid[1]
                  && ((ether_type == 16'h0800 && ipv4_first == 8'h45 && (ipv4_type == 8'd0 || ipv4_type == 8'd8))
                   || (ether_type == 16'h86DD && (ipv6_type == 8'd128 || ipv6_type == 8'd129)));
 

@@ -151,6 +151,7 @@ task automatic test_errors();
   ready_percent = 100;
   stall_percent = 0;
   check_counters();
+  test_split_errors(packets);
 endtask
 
 // RECIRCULATION IN PART OF THE LANES
