@@ -196,10 +196,15 @@ module hse_dispatch
   assign token_free = tokens != '0;
 
   // AGING
+  // While a token is free, a fresh start goes ahead of the recirculated head until the head has waited
+  // AGE_LIMIT cycles, so the head takes a cycle in which no fresh packet starts (the second beat of an
+  // ICMP error) and the lane that becomes free in that cycle is not left idle. With no token free the
+  // older head wins, ties going to the recirculated one, since the answer to its second pass frees a token.
   logic [3:0] fresh_age;
   logic [3:0] rc_age;
   logic       fresh_want;
   logic       rc_want;
+  logic       rc_first;
   logic       pick_fresh;
   logic       pick_rc;
   logic       rc_head;
@@ -209,7 +214,8 @@ module hse_dispatch
   // The recirculation FIFO flags its head from registers, so the head just sent by rc_go is masked here.
   assign rc_head = rc_head_valid && !rc_go;
   assign rc_want = rc_head && rc_found && rc_room;
-  assign pick_rc = rc_want && (!fresh_want || rc_age >= fresh_age);
+  assign rc_first = token_free ? rc_age == 4'(AGE_LIMIT) : rc_age >= fresh_age;
+  assign pick_rc = rc_want && (!fresh_want || rc_first);
   assign pick_fresh = fresh_want && !pick_rc;
 
   always_ff @(posedge clk) begin

@@ -141,6 +141,7 @@ module hse_tb;
   `include "hse_tb_tests.svh"
   `include "hse_tb_lanes.svh"
   `include "hse_tb_split.svh"
+  `include "hse_tb_rate.svh"
 
   // WATCHDOG
   real watchdog_us = 400.0;

@@ -63,7 +63,11 @@ task automatic test_rate(input bit shrink);
   int first;
   int last;
   int figure;
-  load_case_list(case_names(shrink ? "shrink" : "workload"), packets);
+  if (shrink) begin
+    test_shrink_mix();
+    return;
+  end
+  load_case_list(case_names("workload"), packets);
   if (packets.size() == 0) return;
   repeats = (600 + packets.size() - 1) / packets.size();
   void'($value$plusargs("repeat=%d", repeats));
@@ -80,8 +84,7 @@ task automatic test_rate(input bit shrink);
   last = 3 * accept_cycles.size() / 4;
   figure = cycles_per_kpass(first, last);
   $display("%0d packets, %0d cycles from first to last accepted", accept_cycles.size(), accept_cycles[$] - accept_cycles[0]);
-  if (shrink) $display("FIGURE shrink_cycles_per_kpass %0d", figure);
-  else $display("FIGURE grow_cycles_per_kpass %0d", figure);
+  $display("FIGURE grow_cycles_per_kpass %0d", figure);
   check_counters();
 endtask
 
