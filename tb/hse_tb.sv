@@ -143,6 +143,8 @@ module hse_tb;
   `include "hse_tb_tests.svh"
   `include "hse_tb_lanes.svh"
   `include "hse_tb_prefix.svh"
+  `include "hse_tb_split.svh"
+  `include "hse_tb_rate.svh"
 
   // WATCHDOG
   real watchdog_us = 400.0;
