@@ -464,7 +464,8 @@ This is why the ICMP error sizes in `Frames`_ are limits.
 
 A translated packet whose IPv4 protocol is 1 or whose IPv6 next header is 58 may
 be an ICMP error, and at most ``LANES`` such packets are in the engine at once.
-An echo request or reply whose type byte is in its first beat (a segment 0 start,
+An echo request or reply whose type byte is in its first beat (a segment 0 start
+in a beat with both segments valid,
 IPv4 without options with type 0 or 8, IPv6 with type 128 or 129) is not counted,
 since it never recirculates.
 Each one is counted from its dispatch until its answer leaves its lane, or, when
@@ -911,9 +912,11 @@ Concurrent requests
    * - fresh packet and recirculated pass ready in one cycle
      - one is dispatched a cycle. The recirculated pass goes to an enabled lane
        with ``in_rc_room``, and while it waits one such lane takes no fresh
-       packet. Otherwise the one that has waited longer wins, with waiting
-       counted up to 8 cycles and ties going to the recirculated pass. The place
-       of a two-pass error among one-pass packets is therefore free
+       packet. While an ICMP token is free, the fresh packet goes first unless
+       the recirculated pass has waited 8 cycles. With no token free, the one
+       that has waited longer wins, with waiting counted up to 8 cycles and ties
+       going to the recirculated pass. The place of a two-pass error among
+       one-pass packets is therefore free
    * - two packets in one ingress beat
      - both transfer together and go to two different lanes. If no lane can take
        the second, ``ing_tready`` holds the whole beat

@@ -257,7 +257,8 @@ The dispatcher also holds ``LANES`` ICMP tokens. A fresh pass that may be an ICM
 error (``translate`` set and IPv4 protocol 1 or IPv6 next header 58, classified
 by ``hse_ingress`` from the first segment) takes one at dispatch, and waits at
 the ingress head while none is free. An echo request or reply whose type byte
-lies in the first beat (a segment 0 start, IPv4 without options with type 0 or 8,
+lies in the first beat (a segment 0 start in a beat with both segments valid,
+IPv4 without options with type 0 or 8,
 IPv6 with type 128 or 129) takes no token, since it never recirculates. The token is released when the merge takes
 the lane's answer to the pass, a packet or a drop's skip token. A recirculated
 first pass keeps it until the answer to its second pass, whose order entry is
@@ -388,17 +389,18 @@ The grow mix is bound by egress at every lane count and leaves 8% against
 every lane count, so the shrink target has no margin at all. At eight lanes
 ingress and dispatch are saturated as well. The dispatcher must never leave an
 eligible lane idle while a packet or a head waits. In steady state exactly one
-lane becomes eligible each cycle, and a head takes the turn of the lane kept
-for it, so the rotation loses no slot. The bench measures in steady state and
+lane becomes eligible each cycle. An ICMP error's second ingress beat starts no
+packet, so the recirculated head takes that cycle: while a token is free, a
+fresh start goes ahead of the head until the head has waited 8 cycles. With no
+token free the older head wins, ties going to the recirculated one, since the
+answer to its second pass frees a token. The bench measures in steady state and
 must not count the start-up.
 
-Measured by the bench at ``LANES`` = 6 (commit 80093bd): grow 1,379 and shrink
-1,353 cycles per 1,000 passes, so the shrink mix misses its bound of 1,333 by
-1.5%. Each ICMP error's second beat holds the broadcast for a cycle, and when
-that cycle is the one in which a lane becomes free, the lane loses the cycle.
-Builds at 7 and 8 lanes before the changes after the freeze gave shrink 1,196
-and 1,125 (bounds 1,143 and 1,000) and grow 1,384 and 1,397. Meeting the bound needs an arbitration that lets a fresh pass take
-such a cycle, which the aging rule does not allow, and it stays open.
+``test=shrink`` sends the mix as groups of six 64-byte IPv6 packets and one
+110-byte ICMPv6 error, with the error at each of the seven places in turn, and
+reports the worst place. At ``LANES`` = 6 it reads 1,333 cycles per 1,000
+passes, the bound, and ``test=workload`` (grow) 1,375. A scratch build at 8
+lanes read shrink 1,000 and grow 1,453.
 
 Clocks and modes
 ----------------
@@ -1023,8 +1025,6 @@ failing test, and its commit names it.
   after it flushes a growing pass (found by a probe of the bench). The
   dispatcher's idle cycle after each fresh packet stands in (see Dispatch and the
   room flag).
-* Shrink throughput at six lanes, 1,353 cycles per 1,000 passes against 1,333
-  (bench, ``test=shrink``, commit 80093bd).
 * An IPv4-to-IPv6 ICMP error whose embedded header with options ends past byte 96
   is dropped, where RFC 7915 would translate it.
 
