@@ -1068,3 +1068,28 @@ Changes after the freeze:
   the data of invalid egress segments: the bounded check passes for 7 steps, and
   an induction proof did not finish in 15 minutes, so the equality beyond 7
   cycles rests on the bench.
+* The ingress takes an echo as token-free only when its first beat has both
+  segments valid, since the type byte read from an invalid segment 1 made an
+  ICMP error token-free while its second pass still released a token, until the
+  count wrapped and ICMP traffic stopped. Reason: a failing case at the ports
+  (``test=errors``, split first beats).
+* The ports' early stops also follow the mode, so ``ing_tready`` and
+  ``egr_tvalid`` stay low throughout scan and bist mode, not only during the
+  hold. Reason: packets taken after the hold in bist mode were lost
+  (``test=mode``).
+* The TAP's instruction register, MODE and BIST_START load on the falling edge
+  of ``tck``, as IEEE 1149.1 updates them. Reason: the mode changed half a
+  ``tck`` late and the ports opened 34 cycles after Update-DR (``test=tap``).
+* The parser subtracts 20 from the whole 32-bit MTU of a Packet Too Big before
+  it saturates, and checks the embedded header, port and type, and the outer
+  L4 header, against the IP length instead of the frame length. Reason: wrong
+  MTUs from 65,536 to 65,554, and padded embedded packets that were translated
+  (``test=errors`` cases).
+* The parser copies the two prefix entries of a pass on its first beat, and the
+  checksum sum and the builder's address both read that copy. Reason: a word
+  rewritten in service gave the address one version and the checksum the other
+  (``test=ring``, prefix rewrites under traffic).
+* While an ICMP token is free, the dispatcher lets a fresh start go ahead of a
+  recirculated head until the head has waited 8 cycles. Reason: the shrink mix
+  read 1,375 cycles per 1,000 passes at six lanes against 1,333 (``test=shrink``
+  on the mix as the specification defines it).
