@@ -717,6 +717,38 @@ def carry_set(seed):
     return cases
 
 
+def flush_set(seed):
+    """Growing passes whose last output beat carries only the bytes that the new header pushed out, each followed
+    at once by a short pass."""
+    build = Builder(seed)
+    cases = [Case(build.ipv6_frame(64, PROTO_UDP), build.user(1), "out")]
+    for size in (429, 430, 431, 447, 448):
+        cases.append(Case(build.ipv4_frame(size, PROTO_UDP), build.user(0), "out"))
+        cases.append(Case(build.ipv6_frame(62, PROTO_UDP), build.user(1), "out"))
+
+    # second passes of 242, 252 and 302 bytes, which outlast the lane's reuse time and grow into a flush
+    for present in (180, 190, 240):
+        cases.append(Case(build.ipv4_error(3, 1, bytes(4), PROTO_UDP, present=present), build.user(0), "two_pass"))
+        for _ in range(3):
+            cases.append(Case(build.ipv6_frame(62, PROTO_UDP), build.user(1), "out"))
+    return cases
+
+
+def flush_mix_set(seed):
+    build = Builder(seed)
+    cases = []
+    for number in range(48):
+        if number % 8 == 5:
+            present = build.rng.between(28, 120)
+            cases.append(Case(build.ipv4_error(3, 1, bytes(4), PROTO_UDP, present=present), build.user(0), "two_pass"))
+        else:
+            protocol = build.rng.choice([PROTO_UDP, PROTO_TCP])
+            cases.append(Case(build.ipv4_frame(build.rng.between(60, 700), protocol, build.rng.below(3)), build.user(0),
+                              "out"))
+        cases.append(Case(build.ipv6_frame(62, PROTO_UDP), build.user(1), "out"))
+    return cases
+
+
 SETS = [
     ("workload", lambda: workload_set(0, 1), DEFAULT_PREFIXES),
     ("shrink", lambda: workload_set(1, 2), DEFAULT_PREFIXES),
@@ -728,6 +760,8 @@ SETS = [
     ("pfx_random_1", lambda: random_pfx_set(11), RANDOM_TABLES[1]),
     ("pfx_random_2", lambda: random_pfx_set(12), RANDOM_TABLES[2]),
     ("lanes", lambda: lanes_set(13), DEFAULT_PREFIXES),
+    ("flush", lambda: flush_set(18), DEFAULT_PREFIXES),
+    ("flush_mix", lambda: flush_mix_set(19), DEFAULT_PREFIXES),
 ] + [("carry_%d" % number, lambda number=number: carry_set(14 + number), table)
      for number, table in enumerate(CARRY_TABLES)]
 

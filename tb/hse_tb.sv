@@ -140,6 +140,7 @@ module hse_tb;
   `include "hse_tb_tap.svh"
   `include "hse_tb_tests.svh"
   `include "hse_tb_lanes.svh"
+  `include "hse_tb_flush.svh"
 
   // WATCHDOG
   real watchdog_us = 400.0;

@@ -215,6 +215,7 @@ task automatic test_small();
   ready_percent = 100;
   stall_percent = 0;
   split_percent = 0;
+  test_flush_follower();
   check_counters();
 endtask
 
