@@ -82,6 +82,50 @@ module hse_shift_bank (
   logic         stage_zero_udp;
   logic         stage_unsupported;
 
+  // INPUT BEAT
+  // A beat that arrives in a flush cycle waits one cycle, and the bank then works one beat behind its input until
+  // the input idles. The builder holds its outputs between beats, so only a beat that follows a waiting one at once
+  // needs the copy, and the first segment of the follower is then the waiting beat's ahead segment.
+  logic         behind;                          // working on the beat of the previous cycle
+  logic         held_sop;
+  logic         held_eop;
+  logic [6:0]   held_bytes;
+  logic [5:0]   held_ahead_bytes;
+  logic [511:0] held_data;
+  logic         work_valid;
+  logic         work_sop;
+  logic         work_eop;
+  logic [6:0]   work_bytes;
+  logic [5:0]   work_ahead_bytes;
+  logic [511:0] work_data;
+  logic [255:0] work_ahead;
+  logic         stall;
+
+  assign work_valid = behind || splice_valid;
+  assign work_sop = behind ? held_sop : splice_sop;
+  assign work_eop = behind ? held_eop : splice_eop;
+  assign work_bytes = behind ? held_bytes : splice_bytes;
+  assign work_ahead_bytes = behind ? held_ahead_bytes : splice_ahead_bytes;
+  assign work_data = behind ? held_data : splice_data;
+  assign work_ahead = (behind && splice_valid) ? splice_data[255:0] : splice_ahead;
+  assign stall = flush_pending && work_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      behind <= 1'b0;
+    end else begin
+      behind <= stall || (behind && splice_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_sop <= splice_sop;
+    held_eop <= splice_eop;
+    held_bytes <= splice_bytes;
+    held_ahead_bytes <= splice_ahead_bytes;
+    held_data <= splice_data;
+  end
+
   // FIRST BEAT DECODE
   logic       first;
   logic       new_grow;
@@ -90,14 +134,14 @@ module hse_shift_bank (
   logic       new_emit;
   logic       ahead_valid;
 
-  assign ahead_valid = splice_ahead_bytes != 6'd0;
-  assign first = splice_valid && splice_sop;
+  assign ahead_valid = work_ahead_bytes != 6'd0;
+  assign first = work_valid && work_sop && !flush_pending;
   assign new_grow = splice_new_len > splice_cut_len;
   assign new_amount = new_grow ? splice_new_len - splice_cut_len : splice_cut_len - splice_new_len;
 
   // A shrinking pass leaves its first beat at once only when the bytes it pulls up are already here. Below 32 bytes
   // of shrink a short ahead segment is always the last one, so the end of the pass is known without an eop flag.
-  assign new_direct = !new_grow && (new_amount == 6'd0 || splice_eop || (ahead_valid && new_amount < 6'd32));
+  assign new_direct = !new_grow && (new_amount == 6'd0 || work_eop || (ahead_valid && new_amount < 6'd32));
   assign new_emit = first && !splice_drop && (new_grow || new_direct);
 
   // LATER BEATS OF THE PASS
@@ -109,32 +153,29 @@ module hse_shift_bank (
   logic direct_beat;
   logic emit;
 
-  assign following = splice_valid && !splice_sop && mode != MODE_IDLE;
+  assign following = work_valid && !work_sop && mode != MODE_IDLE;
   assign emit_grow = following && mode == MODE_GROW;
   assign emit_wait = following && mode == MODE_WAIT;
   assign emit_direct = following && mode == MODE_DIRECT
-                       && (ahead_valid || pass_amount == 6'd0 || (splice_eop && !last_sent));
+                       && (ahead_valid || pass_amount == 6'd0 || (work_eop && !last_sent));
   assign direct_to_wait = following && mode == MODE_DIRECT
-                          && !ahead_valid && pass_amount != 6'd0 && !splice_eop;
+                          && !ahead_valid && pass_amount != 6'd0 && !work_eop;
   assign direct_beat = (new_emit && !new_grow) || emit_direct;
 
-  // A flush needs the slot of the cycle after the last beat, so the next pass must not emit its first beat then.
   assign emit = flush_pending || new_emit || emit_grow || emit_wait || emit_direct;
 
   // PARAMETERS OF THE EMITTED BEAT
-  logic       use_new;
   logic       beat_grow;
   logic [5:0] beat_amount;
   logic [6:0] beat_cut_start;
   logic [5:0] beat_new_len;
   logic [1:0] beat_position;
 
-  assign use_new = new_emit && !flush_pending;
-  assign beat_grow = use_new ? new_grow : pass_grow;
-  assign beat_amount = use_new ? new_amount : pass_amount;
-  assign beat_cut_start = use_new ? splice_cut_start : pass_cut_start;
-  assign beat_new_len = use_new ? splice_new_len : pass_new_len;
-  assign beat_position = use_new ? 2'd0 : beat_index;
+  assign beat_grow = new_emit ? new_grow : pass_grow;
+  assign beat_amount = new_emit ? new_amount : pass_amount;
+  assign beat_cut_start = new_emit ? splice_cut_start : pass_cut_start;
+  assign beat_new_len = new_emit ? splice_new_len : pass_new_len;
+  assign beat_position = new_emit ? 2'd0 : beat_index;
 
   // HEADER BOUNDARIES IN THIS BEAT
   logic signed [8:0] head_offset;
@@ -157,12 +198,12 @@ module hse_shift_bank (
   logic       beat_eop;
   logic [6:0] beat_bytes;
 
-  assign grow_total = {1'b0, splice_bytes} + {2'b00, beat_amount};
-  assign carry_total = 7'd64 + splice_bytes - {1'b0, beat_amount};
-  assign ahead_total = 7'd64 + {1'b0, splice_ahead_bytes} - {1'b0, beat_amount};
-  assign grow_flush = splice_eop && grow_total > 8'd64;
-  assign wait_flush = splice_eop && splice_bytes > {1'b0, beat_amount};
-  assign ahead_last = ahead_valid && splice_ahead_bytes <= beat_amount;
+  assign grow_total = {1'b0, work_bytes} + {2'b00, beat_amount};
+  assign carry_total = 7'd64 + work_bytes - {1'b0, beat_amount};
+  assign ahead_total = 7'd64 + {1'b0, work_ahead_bytes} - {1'b0, beat_amount};
+  assign grow_flush = work_eop && grow_total > 8'd64;
+  assign wait_flush = work_eop && work_bytes > {1'b0, beat_amount};
+  assign ahead_last = ahead_valid && work_ahead_bytes <= beat_amount;
 
   always_comb begin
     beat_eop = 1'b0;
@@ -171,18 +212,18 @@ module hse_shift_bank (
       beat_eop = 1'b1;
       beat_bytes = flush_bytes;
     end else if (beat_grow) begin
-      beat_eop = splice_eop && !grow_flush;
+      beat_eop = work_eop && !grow_flush;
       beat_bytes = beat_eop ? grow_total[6:0] : 7'd64;
     end else if (direct_beat) begin
       if (ahead_last) begin
         beat_eop = 1'b1;
         beat_bytes = ahead_total;
-      end else if (splice_eop) begin
+      end else if (work_eop) begin
         beat_eop = 1'b1;
-        beat_bytes = splice_bytes - {1'b0, beat_amount};
+        beat_bytes = work_bytes - {1'b0, beat_amount};
       end
     end else begin
-      beat_eop = splice_eop && !wait_flush;
+      beat_eop = work_eop && !wait_flush;
       beat_bytes = beat_eop ? carry_total : 7'd64;
     end
   end
@@ -205,7 +246,7 @@ module hse_shift_bank (
 
       if (first) begin
         record_pending <= !splice_drop && !new_emit;
-        last_sent <= new_emit && !new_grow && (ahead_last || splice_eop);
+        last_sent <= new_emit && !new_grow && (ahead_last || work_eop);
         if (splice_drop) begin
           mode <= MODE_IDLE;
         end else if (new_grow) begin
@@ -247,7 +288,7 @@ module hse_shift_bank (
       beat_index <= beat_index + 2'd1;
     end
 
-    flush_bytes <= beat_grow ? grow_total[6:0] - 7'd64 : splice_bytes - {1'b0, beat_amount};
+    flush_bytes <= beat_grow ? grow_total[6:0] - 7'd64 : work_bytes - {1'b0, beat_amount};
   end
 
   // WINDOW
@@ -261,18 +302,18 @@ module hse_shift_bank (
 
   always_ff @(posedge clk) begin
     if (window_high_load) begin
-      window_high[511:256] <= splice_data[511:256];
-      window_high[255:0] <= direct_beat ? splice_ahead : splice_data[255:0];
+      window_high[511:256] <= work_data[511:256];
+      window_high[255:0] <= direct_beat ? work_ahead : work_data[255:0];
     end
     if (window_low_load) begin
-      window_low <= direct_beat ? splice_data : window_high;
+      window_low <= direct_beat ? work_data : window_high;
     end
   end
 
   // FIRST STAGE REGISTERS
   logic record_now;
 
-  assign record_now = (first && splice_drop) || use_new || (emit_wait && record_pending);
+  assign record_now = (first && splice_drop) || new_emit || (emit_wait && record_pending);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -291,7 +332,7 @@ module hse_shift_bank (
       stage_head_limit <= head_limit;
       stage_header_limit <= header_limit;
       stage_cut_low <= beat_cut_start[5:0];
-      stage_header <= use_new ? splice_new_hdr : pass_header;
+      stage_header <= new_emit ? splice_new_hdr : pass_header;
       stage_eop <= beat_eop;
       stage_bytes <= beat_bytes;
     end
