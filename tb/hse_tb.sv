@@ -145,6 +145,7 @@ module hse_tb;
   `include "hse_tb_prefix.svh"
   `include "hse_tb_split.svh"
   `include "hse_tb_rate.svh"
+  `include "hse_tb_flush.svh"
 
   // WATCHDOG
   real watchdog_us = 400.0;
