@@ -1131,8 +1131,7 @@ Lane rules
   registered ``in_room`` is high, at least 8 cycles have passed since the lane's
   previous dispatch, the previous packet's last beat has been broadcast at least
   one cycle earlier when that packet was fresh, and the lane is not kept for a
-  waiting second pass. The idle cycle after a fresh packet's last beat is needed
-  by the lane's shift bank.
+  waiting second pass.
   Segments of a pass may be separated by beats without a select.
 * The lane keeps 21 beats of its 128-beat skid and one of its 8 pass records
   for second passes. ``in_room`` is high when, after every pass already held,

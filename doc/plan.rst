@@ -165,9 +165,9 @@ The dispatcher times lane reuse itself. A lane gets a pass no sooner than 8 cycl
 after its previous one and not before the previous packet's last beat has been
 broadcast. The lane's ``in_room`` flag reports only skid space. After a fresh
 packet's last segment the lane also gets one idle cycle before its next pass.
-``hse_shift_bank`` loses the first beat of a pass that arrives in the cycle after
-it flushes a growing pass, so the gap is a rule of the lane's input until the
-shift bank is corrected.
+``hse_shift_bank`` no longer needs that gap: a beat that reaches it in the cycle
+in which it flushes a growing pass waits a cycle, and the bank works one beat
+behind its input until the input idles.
 
 The flags have a round trip of 4 cycles: the lane's flag register, the top's
 register, the dispatch decision and the broadcast register. A pass decided at edge
@@ -1021,10 +1021,6 @@ failing test, and its commit names it.
   ``slack`` check): the shift bank's stage select fans out into the whole
   ``shift_data`` word. A register copy of the select for each quarter of the
   word is the candidate change.
-* ``hse_shift_bank`` loses the first beat of a pass that arrives in the cycle
-  after it flushes a growing pass (found by a probe of the bench). The
-  dispatcher's idle cycle after each fresh packet stands in (see Dispatch and the
-  room flag).
 * An IPv4-to-IPv6 ICMP error whose embedded header with options ends past byte 96
   is dropped, where RFC 7915 would translate it.
 
@@ -1085,6 +1081,12 @@ Changes after the freeze:
   L4 header, against the IP length instead of the frame length. Reason: wrong
   MTUs from 65,536 to 65,554, and padded embedded packets that were translated
   (``test=errors`` cases).
+* ``hse_shift_bank`` keeps a beat that arrives in its flush cycle: the beat
+  waits a cycle, and the bank works one beat behind its input, from a register
+  copy of the input beat, until the input has an idle cycle. Reason: a one-beat
+  pass right behind a growing pass of several beats was lost, and the growing
+  pass left with a wrong last byte (``test=small``). The bench never sends a beat
+  right behind a waiting one, so the copy register is not reached by any run.
 * The parser copies the two prefix entries of a pass on its first beat, and the
   checksum sum and the builder's address both read that copy. Reason: a word
   rewritten in service gave the address one version and the checksum the other

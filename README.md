@@ -183,12 +183,10 @@ Open (figures in `signoff/pending` and `runs/`):
 * Size. The lane synthesizes to 104,260 cells against 24,000 planned, the top to 86,290 against
   18,000. The front carries the beat and its look-ahead segment through five register stages, and
   the egress merge and recirculation FIFO hold full beats with their metadata.
-* Shrink mix throughput, 1,353 cycles per 1,000 passes against 1,333 at six lanes. A second pass's
-  second beat holds the broadcast in the cycle a lane frees, and the aging rule leaves no way round.
-* `hse_shift_bank` loses the first beat of a pass that arrives in the cycle after it flushes a
-  growing pass. The dispatcher leaves a lane idle for that cycle, and the specification makes the gap
-  a lane rule; the shift bank itself is not corrected yet. This is the likely cause of the 1,166-byte
-  ICMPv6 error that an earlier probe saw leave after its first pass only.
+* The shift bank's copy of its input beat, which lets it work one beat behind its input after a
+  flush, is reached by no bench run: the lane's front never sends a beat right behind one that waits.
+  A beat that arrives in the cycle in which a waiting beat waits a second time would be lost; the
+  front does not produce that spacing either. Both rest on a reading of the RTL.
 * About 4,900 hold buffers in the stitched lane (r06), 7,841 after the tree in the rebuild (r16), on
   scan paths and on paths between `clk` and `ring_clk`, whose trees differ by about 180 ps (r04).
 * Forward progress is guaranteed only with every lane enabled in `LANE_ENABLE` (see
