@@ -273,9 +273,8 @@ module hse_dispatch
   end
 
   // STREAM STATE
-  // The shift bank of a lane may flush a growing pass in the cycle after its last beat, and a first beat
-  // in that cycle would be lost, so a lane waits one more cycle after a fresh packet's last segment. An
-  // ingress frame has at least 60 bytes, so a beat ends at most one packet.
+  // A lane waits one more cycle after a fresh packet's last segment before its next pass. An ingress frame
+  // has at least 60 bytes, so a beat ends at most one packet.
   logic       last_taken_eop;
   logic [2:0] seg0_lane;
   logic [2:0] seg1_lane;

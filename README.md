@@ -46,18 +46,19 @@ listed below and in `signoff/pending`.
 ## Targets against measured results
 
 Figures come from the commit that adds them. Run names refer to `runs/`; "bench" is
-`signoff run signoff/hse_top.toml --only design,bench,mutants,coverage` on that commit.
+`signoff run signoff/hse_top.toml --only design,bench,mutants,coverage` on that commit (fn33: the RTL
+of commit 281dcb8).
 
 | target | required | measured | from |
 |---|---|---|---|
 | core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); lane with the placement repair (r31, flow constraints): met placed, -26.99 ps after the tree, -31.57 ps at global route; top with it (r30): -46.19 ps before legalization, -364.10 ps placed, -333.18 ps after the tree's repair, -822.89 ps on its global routes before repair; earlier top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's whole sign-off after routing (484fb1f, scan data as a multicycle in func and bist): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29, r30, r31 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
-| grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,379 | bench, `test=workload` |
-| shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,353 (missed by 1.5%) | bench, `test=shrink` |
-| first-beat latency | at most 16 cycles | 16 | bench, `test=latency` |
-| mutants | 26 of 30, 14 of 20 in control | top: 25 of 30 (open, five survivors that no legal stimulus reaches), 17 of 20 in control; lane: 29 of 30, 20 of 20 in control in the lane's whole sign-off run of commit 484fb1f (25 of 30 in r18, before the bench runs added since) | bench (fn29), lane sign-off (484fb1f) |
-| coverage | 90% of lines and branches | 99.33% lines, 98.68% branches | bench (fn28b) |
+| grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,375 | bench (fn33), `test=workload` |
+| shrink mix throughput | at most 8,000/`LANES` = 1,333 | 1,333, the worst over the error's seven places in the group (999.75 scaled to eight lanes) | bench (fn33), `test=shrink` |
+| first-beat latency | at most 16 cycles | 16; ICMP errors at most 60 (1,294-byte Packet Too Big), each within the specification's bound for its size | bench (fn33), `test=latency` |
+| mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 20 of 20 in control (fn33); lane: 29 of 30, 20 of 20 in control in the lane's whole sign-off run of commit 484fb1f, on the RTL before the mends of fn33 | bench (fn33), lane sign-off (484fb1f) |
+| coverage | 90% of lines and branches | 99.34% lines, 98.70% branches | bench (fn33) |
 | lane utilization | 54% | 54.0% placed (r02), 55% with the placement repair (r31); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18, r31 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 11.5% in its final netlist (`scripts/check_slvt.py`) | r04, r28 |
@@ -194,27 +195,15 @@ Open (figures in `signoff/pending` and `runs/`):
 * An IPv4-to-IPv6 ICMP error whose embedded IPv4 header with options ends past byte 96 is dropped.
   RFC 7915 would translate it.
 * The lanes are named `u_lane[0].u_lane` .. by the generate loop, not `u_lane_0` ..
-* Mutant survivors of the current draw (`signoff run signoff/hse_top.toml --only mutants`, run
-  fn28b on 80093bd's RTL: 25 of 30 against 26, so the check is open). The RTL changes after r27
-  moved the draw, and two new survivors came in. One, the BIST summary's fail bit of lane 2 stuck
-  at 0 (`hse_bist_ctrl.sv:83`), is now caught, since `test=bist_fault` plants its stuck cell in
-  lanes 2 and 5. The other, `hse_builder.sv:460` (bit 9 of the ICMP type and code writer inverted
-  in word slot 40, byte 80), needs the first pass's ICMP header at byte 80, but the L3 offset (14,
-  18 or 22) plus the IPv4 or IPv6 header (20 to 60 bytes in steps of 4, or 40) never gives 80. The
-  rest are as before: `hse_egress_merge.sv:420` (the write enable of `used[4]` stuck on; it acts
-  only in a reset cycle, and shows only after a core reset of one cycle, far below the specified
-  minimum), `hse_lane_out.sv:246` (`in_rc_room` of lane 4 high during `dp_rst`, which the
-  dispatcher, reset in the same cycle, never reads), `hse_shift_bank.sv:232` (`pass_recirc` stuck
-  at 1; it is read only in the wait mode, which coverage shows is never reached with this front)
-  and `hse_parser.sv:588` (bit 1 of the next beat index stuck at 1; only the index after 0 and
-  those of beats 5 and 6 change, and the index matters only below 4). No test can catch
-  these with legal stimulus by this reading of the RTL, which no tool has proved. In control,
-  `hse_ring_node.sv:235` (the counter sample taken in every cycle of the busy time) survived in
-  lane 1's node until `test=lanes` checked each lane's snapshot edge: a burst queued on the last
-  `ring_clk` edge that the lane's sample may count must be missing from it. Run fn29 (commit
-  4062172) catches it, 17 of 20 in control; the other control survivors (`hse_parser.sv:727`,
-  `hse_shift_bank.sv:260`, `hse_builder.sv:487`) change registers only in cycles whose values no
-  reader takes, by the same kind of reading.
+* Mutant survivors of the current draw (fn33, 26 of 30 and 20 of 20 in control, which meets both
+  bars). `hse_egress_merge.sv:420` (the write enable of `used[4]` stuck on) acts only in a reset
+  cycle and shows only after a core reset of one cycle, far below the specified minimum.
+  `hse_lane_out.sv:246` (`in_rc_room` of lane 4 high during `dp_rst`) is never read then, since the
+  dispatcher is reset in the same cycle. `hse_shift_bank.sv:273` (`pass_recirc` stuck at 1) is
+  read only in the wait mode, which coverage shows is never reached with this front.
+  `hse_parser.sv:575` (bit 1 of the next beat index stuck at 1) changes only the index after 0 and
+  those of beats 5 and 6, and the index matters only below 4. No legal stimulus reaches these by
+  this reading of the RTL, which no tool has proved.
 
 ## Using the repository
 
