@@ -345,3 +345,13 @@ Runs
      - not run
      - not read
      - r30_top.rst
+   * - r33
+     - hse_lane
+     - synthesis to global route of commit 281dcb8's RTL (the mends at the ports), 8 threads; not routed in detail
+     - +0.72 before legalization, -6.05 placed; +0.035 after the tree's setup repair; -32.12 at global route
+     - -0.013 placed; -0.31 at global route
+     - -26.8 after the tree's hold repair; the ring reset synchronizer's first stage (-21.2) left at global route
+     - 0 (after 10 extra rounds)
+     - not run
+     - 19,914 um2, 55% (3_5_place_dp.log)
+     - r33_lane.rst

@@ -15,33 +15,24 @@ March C- BIST on all macros (24 at six lanes). The levels are `hse_lane` (harden
 *`hse_lane` routed (run r18): logic on the west, the four SRAMs stacked on the east edge.*
 
 **Status: not signed off.** RTL, testbench, model, constraints, scan stitching and the flow stages
-to GDS are in place at both levels. The lane of the current flow has been routed with no violation,
-finished to GDS with its views and run through `signoff` whole (r18), and again whole with the
-current bench (commit 484fb1f): `SIGNOFF OPEN hse_lane (not signed off): 22 passed; open: size,
-rtl, slack, clocks, electrical`, its mutants passing at 29 of 30. The top was first routed without a routing violation and
-written to GDS in r26, whose sign-off runs found setup missed by 1.29 ns at SS and the channel
-cells without supply rails or taps. Since then every path across the strip has a register stage,
-the recirculation grant stands in the south band, and the egress merge's side queues are rings
-(`doc/plan.rst`, changes after the freeze): the top now places at -388.36 ps (r27: -845.89 ps) and
-is -317.2 ps after the tree's setup repair. Run r28 routed it without a violation to GDS with the
-channel rails and taps, and the top's first whole `signoff` run to reach its end ran on it (commit
-484fb1f, `runs/r28_top.rst`): design, structure, equiv, bench, coverage, gatesim, placement,
-crossings, lvs, grid, power, parasitics, corners, macros, constrained, exceptions and routing pass
-(18 checks); `drc` finds two vias of the grid at the core's east edge (V5.M5.EN.1); setup, hold,
-slews, clock and port skew, drop, size, mutants, rtl, levels and the eight-lane shrink goal miss
-(see below), with hold and slews not repaired at the top. Its verdict was FAIL on one stale
-pending row (the top had no recorded run), which the run's own record made void and which is
-removed; the run was not repeated after that. Run r29 takes the fixes that r28's
-reports called for (the lane row's channels, a repair after global routing, the edge rows'
-rails) to global routing (`runs/r29_top.rst`). Since then long nets get a repeater every 100 um
-and a setup repair before legalization at both levels (`flow/scripts/place_repair.tcl`), and the
-lane's implementation constraints time the scan ports at the shift period: the lane now places
-with setup met and reads -26.99 ps after its tree and -31.57 ps at global routing (r31, not
-routed in detail), and the top reads -46.19 ps before legalization but -364.10 ps placed and
--822.89 ps on its global routes (r30), where the lane row's unbuffered crossings and the bands'
-long routes are far slower than the placement estimate (`runs/r30_top.rst`). The RTL is frozen, with the later changes argued
-in the specification. The design is four to five times the planned size. The open items are
-listed below and in `signoff/pending`.
+to GDS are in place at both levels. The RTL of commit 281dcb8 mends eight defects found at the
+ports: an ICMP error whose first beat had one valid segment took no ICMP token, a pass in the shift
+bank's flush cycle was lost, the stream ports opened in scan and bist mode, Packet Too Big MTUs from
+65,536 to 65,554, padded embedded packets, a prefix word read twice by one pass, the TAP's update
+edge, and the shrink mix's rate (`doc/plan.rst`, changes after the freeze). Its bench passes with
+mutants and coverage (fn33). That RTL has not been laid out to the end: the lane has been taken to
+global routing (r33), the top not yet, so no sign-off run covers it. The routed databases and whole
+sign-off runs in the table below are of the RTL before those mends. The lane was routed without a
+violation to GDS and signed off whole (r18, commit 484fb1f): `SIGNOFF OPEN hse_lane (not signed
+off): 22 passed; open: size, rtl, slack, clocks, electrical`. The top was routed without a
+violation to GDS (r28) and signed off whole (commit 484fb1f): 18 checks pass, and setup
+(-0.95455 ns), hold and slews (not repaired at the top), clock and port skew, drop, DRC (two grid
+vias), size, rtl and levels miss. Since r28 the flow puts a repeater every 100 um on long nets and
+repairs setup before legalization (`flow/scripts/place_repair.tcl`): the lane places with setup
+nearly met (r31, r33), while the top reads -364.10 ps placed and -822.89 ps on its global routes
+(r30), where the lane row's unbuffered crossings are far slower than the placement estimate, and
+its global route leaves two gcell edges over (`runs/r30_top.rst`). The design is four to five
+times the planned size. The open items are listed below and in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -221,7 +212,8 @@ with mutants and coverage, takes the lane through synthesis, scan stitching and 
 through synthesis, runs `signoff --early` on both, and holds the placed lane to the floorplan and
 scan targets (`scripts/check_floorplan.py`, `scripts/check_chains.py`). With `-j2` the testbench
 runs beside the lane's synthesis and placement, which are the two long parts. A clean clone with
-an empty HOME has taken 28 to 45 minutes, by the cores it had and what ran beside it: 28 minutes on
+an empty HOME has taken 26 to 45 minutes, by the cores it had and what ran beside it: 26 minutes on
+seven cores beside a lane run at eight threads (commit 9a6d5b0), 28 minutes on
 six cores of an otherwise idle machine (commit d404360), 38 minutes on eight cores of an otherwise
 idle machine once the lane's placement took its setup repair (commit 62149e9), 43 minutes on three
 cores beside a global route of the top (commit 7facbdf), 44.9 minutes on three cores beside a
