@@ -67,8 +67,14 @@ Layout
 
 The lane now stitches 13,951 scan flops into chains of 1,162 or 1,163 (13,203 and 1,100 or 1,101
 in r06). The remaining hold miss at global route is the first stage of the ring reset's ``clk``
-synchronizer (``u_ring_node/u_to_clk/stage1[0]``, -21.19 ps), as in r31, where the hold repair
-adds buffers without moving it.
+synchronizer (``u_ring_node/u_to_clk/stage1[0]``, -21.19 ps), as in r31. The repair found 1,514 hold
+endpoints and left only that one, after a long run of rounds that added buffers without moving
+it (the stage took 40 minutes):
+
+.. code-block:: text
+
+       final |  0 |  36 |  0 |  +1.0% | -21.187 | -21.187 | u_ring_node/u_to_clk/stage1[0]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 36 hold buffers.
 
 .. image:: r33_lane_cts.png
    :width: 150
