@@ -420,8 +420,7 @@ segment 0 of the same beat, and that packet does not count against its
 isolation. A dropped packet has no latency.
 
 An isolated ICMP error is bounded at 36 cycles, or at 21 plus the number of
-32-byte segments in the output of its first pass where that is more (60 for the
-largest errors of either direction). Its second pass leaves behind the first
+32-byte segments in the output of its first pass where that is more. Its second pass leaves behind the first
 pass's place in the egress order, which is released only after the whole first
 pass has left the lane on the recirculation bus at one segment a cycle.
 

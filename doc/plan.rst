@@ -156,7 +156,8 @@ cycles for an isolated error. The second pass's answer also waits in the order
 list behind the first pass's skip token, which the lane gives only once the whole
 first pass has left on the recirculation bus at one segment a cycle. From about
 450 bytes on that wait sets the bound, about 21 cycles plus the segments of the
-first pass's output, and 60 cycles for the largest errors.
+first pass's output. The bench's isolated errors measure at most 60 cycles (a
+1,294-byte Packet Too Big, run fn33).
 
 Dispatch and the room flag
 --------------------------
