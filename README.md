@@ -42,7 +42,7 @@ of commit 281dcb8).
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); lane with the placement repair (r31, flow constraints): met placed, -26.99 ps after the tree, -31.57 ps at global route; top with it (r30): -46.19 ps before legalization, -364.10 ps placed, -333.18 ps after the tree's repair, -822.89 ps on its global routes before repair; earlier top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's whole sign-off after routing (484fb1f, scan data as a multicycle in func and bist): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29, r30, r31 |
+| core clock at SS with OCV | 0.943 ns | mended RTL (flow constraints, not routed in detail): lane -6.05 ps placed, +0.035 ps after the tree, -32.12 ps at global route (r33); top on the lane's tree views -305.27 ps placed, -272.48 ps after the tree (r34); earlier RTL: lane sign-off: setup WNS -126.0 ps in func and bist (1,674 endpoints, shift bank select fanout), hold -28.4 ps in shift at FF (one endpoint, `ring_rst` synchronizer); lane with the placement repair (r31, flow constraints): met placed, -26.99 ps after the tree, -31.57 ps at global route; top with it (r30): -46.19 ps before legalization, -364.10 ps placed, -333.18 ps after the tree's repair, -822.89 ps on its global routes before repair; earlier top: placed -388.36 ps (TNS -63.5 ns), -317.2 ps after the tree's setup repair, -570.93 ps at global route (r29, before repair); r28's whole sign-off after routing (484fb1f, scan data as a multicycle in func and bist): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r18, r28, r29, r30, r31, r33, r34 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,375 | bench (fn33), `test=workload` |
@@ -50,12 +50,12 @@ of commit 281dcb8).
 | first-beat latency | at most 16 cycles | 16; ICMP errors at most 60 (1,294-byte Packet Too Big), each within the specification's bound for its size | bench (fn33), `test=latency` |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 20 of 20 in control (fn33); lane: 29 of 30, 20 of 20 in control in the lane's whole sign-off run of commit 484fb1f, on the RTL before the mends of fn33 | bench (fn33), lane sign-off (484fb1f) |
 | coverage | 90% of lines and branches | 99.34% lines, 98.70% branches | bench (fn33) |
-| lane utilization | 54% | 54.0% placed (r02), 55% with the placement repair (r31); 57.6% in the routed lane, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18, r31 |
+| lane utilization | 54% | 55% placed with the mended RTL (r33; 54.9% in `scripts/check_floorplan.py` in CI); 54.0% placed (r02), 55% with the placement repair (r31); 57.6% in the routed lane of r18, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18, r31, r33 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 11.5% in its final netlist (`scripts/check_slvt.py`) | r04, r28 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r28 |
 | static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: passes in sign-off at 69.3 mW; lane shift: VDD 0.356%, VSS 0.315% on the routed lane (`scripts/shift_drop.py`); top func: sign-off `ir` on r28 reads VDD 3.669% and VSS 22.758%; top shift (`scripts/shift_drop.py`, 224.9 mW): VDD 1.711%, VSS 4.050%. The VSS misses lie on the first row above the lanes, whose VSS rail had no via to the straps (fixed in `flow/top/pdn.tcl` from r29 on); on r29's tree database (not routed, placement parasitics) the shift analysis reads VDD 1.726% and VSS 1.725% (both pass) | r18, r28, r29 |
-| scan chains | 12 a lane, 8 at the top, within 2% | lane 12 chains, chain file agrees with the routed database (r18); top 8 chains of 12,249 flops each with 73 lockups, stitched lanes first; chain file agrees with r28's routed database (`scripts/check_chains.py`) | r18, r28 |
+| scan chains | 12 a lane, 8 at the top, within 2% | mended RTL: lane 12 chains of 1,162 to 1,163 flops (r33), top 8 chains of 12,810 flops each with 73 lockups (r34), not routed; earlier RTL: lane 12 chains, chain file agrees with the routed database (r18); top 8 chains of 12,249 flops each with 73 lockups, stitched lanes first; chain file agrees with r28's routed database (`scripts/check_chains.py`) | r18, r28, r33, r34 |
 | placed cells | about 210,000 | lane 117,953 routed (r07); top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15 |
 | size check (synthesized, 1.5x limit) | lane 72,000, top 54,000 | lane 104,260 synthesized and 93,967 routed (buffers and ties aside), top 86,290 (missed) | r05, r18 |
 | chain and BIST simulation on the final netlist | pass | chain flush and pattern pass through all 12 chains of the lane's final netlist (r18) and all 8 chains of the top's, 12,249 flops each (r28). March C- on all 24 macros reports a planted fault at its macro and address through the TAP and the ring on the top's final netlist (r28), and in the bench, which plants it in all four macros of lanes 2 and 5 (`test=bist_fault`) | `scripts/chain_sim.py`, `bist_sim.py`, bench |
