@@ -50,7 +50,7 @@ of commit 281dcb8).
 | first-beat latency | at most 16 cycles | 16; ICMP errors at most 60 (1,294-byte Packet Too Big), each within the specification's bound for its size | bench (fn33), `test=latency` |
 | mutants | 26 of 30, 14 of 20 in control | top: 26 of 30, 20 of 20 in control (fn33); lane: 29 of 30, 20 of 20 in control in the lane's whole sign-off run of commit 484fb1f, on the RTL before the mends of fn33 | bench (fn33), lane sign-off (484fb1f) |
 | coverage | 90% of lines and branches | 99.34% lines, 98.70% branches | bench (fn33) |
-| lane utilization | 54% | 55% placed with the mended RTL (r33; 54.9% in `scripts/check_floorplan.py` in CI); 54.0% placed (r02), 55% with the placement repair (r31); 57.6% in the routed lane of r18, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18, r31, r33 |
+| lane utilization | 54% | 55% placed with the mended RTL (r33; 54.9% by `scripts/check_floorplan.py` in the CI dry run of commit 9a6d5b0); 54.0% placed (r02), 55% with the placement repair (r31); 57.6% in the routed lane of r18, where `scripts/check_floorplan.py` allows 54% +/- 3 | r02, r18, r31, r33 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 17.1% (r04), top 11.5% in its final netlist (`scripts/check_slvt.py`) | r04, r28 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (sign-off `routing` passes); top routed on M2-M7 with nothing on M8, grid M7-M9 (`scripts/check_floorplan.py`) | r18, r28 |
