@@ -334,9 +334,9 @@ Scan
 
 * MODE 01 selects scan. The block has 8 chains (``scan_in[7:0]``,
   ``scan_out[7:0]``), over which the 12 chains of each lane are dealt, nine to
-  a block chain, with lengths matched within 2% at each level. In run r28 every
-  block chain held 12,249 flops, with 73 lockup latches in all, and a lane chain
-  holds about 1,100 flops (1,100 to 1,101 in run r06).
+  a block chain, with lengths matched within 2% at each level. A lane chain
+  holds 1,162 or 1,163 flops (run r33), and every block chain 12,810, with 73
+  lockup latches in all (run r34, placed, not routed).
 * ``scan_en`` high shifts and opens the clock gates, and low captures. It must be
   low outside scan mode.
 * The scan flops (``SDFHx*``) have only a QN output, so each flop inverts the
