@@ -926,7 +926,7 @@ The top flops fill the top segments so that block chains match within 2%. A lane
 with F flops has chains of F / 12, and a block chain is (12 x ``LANES`` / 8) x F /
 12 plus its top segment. The lane holds 13,200 flops (run r01), so a lane chain
 is about 1,100 flops. The top's flop count, and with it the top segments, comes
-from the top's synthesis: in run r28 each block chain holds 12,249 flops. The tester's scan memory must hold the
+from the top's synthesis: in run r34 each block chain holds 12,810 flops. The tester's scan memory must hold the
 longest chain, and the chains shift in parallel (The Fundamentals of Digital
 Semiconductor Testing, chapter 7, DFT and ATE Considerations), which is why the
 lengths are balanced.
