@@ -83,6 +83,30 @@ the lane's ``rst`` pin. With ideal clocks at the top, the lane view's own clock 
 
 The two runs read different lane views, so the change between them is not the RTL's alone.
 
+Global route
+------------
+
+``make -f flow/flow.mk top-grt``, 12 threads on cores 0 to 11, stopped after its 30 rounds as in
+r30 (the flow's stage fails on any overflow, so no repair followed):
+
+.. code-block:: text
+
+   M6             7668469        730087            9.52%             1 /  0 /  5
+   Total         66800465       5807917            8.69%             1 /  0 /  5
+   [ERROR GRT-0116] Global routing finished with congestion.
+   violation type: Horizontal congestion
+           srcs: net:u_recirc/net3808
+           bbox = (738.1500, 83.2200) - (738.7200, 83.7900)
+
+All five overflowing gcells lie on M6 between x = 737.0 and 738.7 um and y = 78 to 84 um, just
+inside lane 2's east edge (the lane ends at x = 739.04 um) and 9 to 15 um above its south edge,
+on two nets of the recirculation bus (``u_recirc/net3808`` and ``net3669``). The lanes own M1 to M6
+inside their outlines, so a horizontal route there has no capacity. It is the same place and the
+same bus as r30's two overflowing edges: the centre channel's repeaters of the recirculation bus
+leave a route that steps into the lane's edge. The fix that r30's record names (keep the
+crossing's repeaters and routes out of the lane outlines) is not yet made, so the top has not
+been routed in detail with this RTL.
+
 .. image:: r34_top_cts.png
    :width: 600
 

@@ -355,3 +355,13 @@ Runs
      - not run
      - 19,914 um2, 55% (3_5_place_dp.log)
      - r33_lane.rst
+   * - r34
+     - hse_top
+     - synthesis to global route of commit 281dcb8's RTL on the lane views of r33's tree database; 7 threads to the tree, 12 for global routing, which stopped on its overflow (GRT-0116)
+     - -17.25 before legalization, -305.27 placed; -272.48 after the tree's setup repair
+     - -6.5 placed; -15.8 after the tree
+     - not repaired
+     - 5 gcells on M6 inside lane 2's east edge (recirculation bus)
+     - not run
+     - 241,302 um2, 39% (3_5_place_dp.log)
+     - r34_top.rst
