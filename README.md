@@ -21,7 +21,9 @@ bank's flush cycle was lost, the stream ports opened in scan and bist mode, Pack
 65,536 to 65,554, padded embedded packets, a prefix word read twice by one pass, the TAP's update
 edge, and the shrink mix's rate (`doc/plan.rst`, changes after the freeze). Its bench passes with
 mutants and coverage (fn33). That RTL has not been laid out to the end: the lane has been taken to
-global routing (r33), the top not yet, so no sign-off run covers it. The routed databases and whole
+global routing without overflow (r33), and the top, on lane views from r33's tree, through its tree
+to a global route that stops on five overflowing gcells inside lane 2's east edge, as r30's did
+(r34). No sign-off run covers it. The routed databases and whole
 sign-off runs in the table below are of the RTL before those mends. The lane was routed without a
 violation to GDS and signed off whole (r18, commit 484fb1f): `SIGNOFF OPEN hse_lane (not signed
 off): 22 passed; open: size, rtl, slack, clocks, electrical`. The top was routed without a
