@@ -204,7 +204,11 @@ top-cts: top-place
 # The global route stage's own layer settings (see the script) are given here with its inputs, so
 # that a change to them restarts the top from this stage.
 TOP_GRT_SCRIPTS = $(HSE_ROOT)/flow/top/grt_layers.tcl
-TOP_GRT_REPAIR = $(HSE_ROOT)/flow/top/grt_repair.tcl
+# The stage reports the global routes' timing and leaves them unrepaired. The repair hook
+# flow/top/grt_repair.tcl stays in the tree outside the build, and runs at commit 971dada: it stopped
+# the router twice in run r36, and in run r37 its long-wire repair took setup on the global routes
+# from -156.91 to -194.65 ps while it cleared 270 of 5,134 slew and capacitance violators.
+TOP_GRT_REPAIR = $(HSE_ROOT)/flow/top/grt_report.tcl
 
 top-grt: top-cts
 	$(HSE_STAGE) --hash $(TOP_STATE)/grt.sha256 --after $(TOP_STATE)/cts.sha256 \

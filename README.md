@@ -172,7 +172,8 @@ Open (figures in `signoff/pending` and `runs/`):
 * The lane's detailed route needs about 40 GB (r35: 39.0 GB and 1 h 18 min at eight threads), most
   of the machine, so it runs alone.
 * The post-route ECO stage (`HSE_ECO=1`, `flow/scripts/eco.tcl` and `eco_route.tcl`) repaired the
-  routed lane's timing but its detailed route needs more than the machine's 47 GB, so it is off.
+  routed lane's timing but its detailed route needs more than the machine's 47 GB, so it is off. It
+  stays in the tree outside the default build and CI, and last ran on r07's lane at commit 41a79af.
   The lane's final stage instead swaps the logic cells of failing paths to SLVT on the routed
   database, which moves no cell and no wire (`flow/scripts/vt_swap.tcl`, r35). The resizer's own
   swap move (`repair_timing -sequence vt_swap`) stops with a segmentation fault on that database.
