@@ -744,8 +744,9 @@ on M2 to M7. Global routing then ended without overflow (run r22).
 Repeaters
 ~~~~~~~~~
 
-Long nets are buffered every 100 um at both levels, once after global placement
-(``flow/scripts/place_repair.tcl``) and, at the top, again after global routing.
+Long nets are buffered every 100 um at both levels after global placement
+(``flow/scripts/place_repair.tcl``). The top's global routes are not repaired,
+because no repeater can stand over a lane and a repair there lost setup (run r37).
 The placement estimate gives a wire 32.3 ohm and 0.173 fF a micron, so a segment's
 own delay grows with the square of its length while the slew that the timer sees
 at its end stays low. The resizer's default limit is set by slew (151 um at the

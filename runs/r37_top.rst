@@ -49,3 +49,20 @@ top is routed on the unrepaired global routes of (b), whose misses stay on the p
      - -194.65 ps
      - -120.2 ns
      - 4,864 (stopped before the setup repair)
+
+Detailed route
+--------------
+
+Detailed routing of (b) on M2 to M7, 14 threads (cores 0 to 13), started at 03:11. It converges
+far more slowly than r28's route of the earlier RTL, which left 31,416 violations after its
+second pass and 2,309 after its fourth:
+
+.. code-block:: text
+
+   pass           0        1        2        3        4
+   violations     169,251  97,344   98,200   39,682   26,564
+   elapsed        0:41     0:53     0:37     0:38     0:26
+   [INFO DRT-0267] cpu time = 04:19:11, elapsed time = 00:26:08, memory = 29089.63 (MB), peak = 37670.58 (MB)
+
+The router reports no violation map before its end, so where the violations lie was not read.
+The route was still running when this record was written.

@@ -385,3 +385,13 @@ Runs
      - not run
      - as r34
      - r36_top.rst
+   * - r37
+     - hse_top
+     - r36's tree database; two global routes side by side (7 threads each), (a) with the repair hook of commit 971dada and (b) without repair; detailed route of (b) at 14 threads
+     - -156.91 on the global routes (b); -194.65 after (a)'s long-wire repair, which was stopped there
+     - -104.0 (b); -120.2 (a)
+     - not repaired
+     - 0 (after 22 extra rounds)
+     - 26,564 after the detailed route's fifth pass (still running when recorded)
+     - as r34
+     - r37_top.rst

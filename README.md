@@ -23,9 +23,10 @@ edge, and the shrink mix's rate (`doc/plan.rst`, changes after the freeze). Its 
 mutants and coverage (fn33). The lane of that RTL is routed without a violation to GDS, finished
 with threshold swaps on the routed database and signed off whole (r35): `SIGNOFF OPEN hse_lane (not signed off): 23 passed; open: size, rtl, ir,
 slack, electrical`. The top of
-that RTL, on lane views from r33's tree, is taken through global routing without overflow (r36,
--156.91 ps on the global routes before repair), whose repair stopped in the router (GRT-0703), and
-has not been routed in detail, so no top sign-off covers the mended RTL. The top's
+that RTL, on lane views from r33's tree, is globally routed without overflow and left unrepaired
+(r37, -156.91 ps on the global routes), since each repair hook tried after global routing either
+stopped the router (r36) or lost setup (r37). Its detailed route had 26,564 violations left after
+five passes when this was written (r37), so no top sign-off covers the mended RTL yet. The top's
 routed database and whole sign-off in the table below (r28, commit 484fb1f) are of the RTL before
 the mends: 18 checks pass, and setup (-0.95455 ns), hold and slews (not repaired at the top), clock
 and port skew, drop, DRC (two grid vias), size, rtl and levels miss. The design is four to five
@@ -39,7 +40,7 @@ of commit 281dcb8).
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock at SS with OCV | 0.943 ns | mended RTL: lane sign-off (r35) setup -36.17 ps at SS in func and bist (154 endpoints, the `in_sel` port's select fanout), -102.75 ps before the final stage's threshold swaps, hold -27.9 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top on the lane's tree views (flow constraints, not routed in detail): -305.27 ps placed, -272.48 ps after the tree (r34), -156.91 ps on its global routes before repair and -214.07 ps after the repair's buffering, whose setup repair stopped in the router (r36); earlier RTL: r28's whole top sign-off after routing (484fb1f): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r28, r34, r35, r36 |
+| core clock at SS with OCV | 0.943 ns | mended RTL: lane sign-off (r35) setup -36.17 ps at SS in func and bist (154 endpoints, the `in_sel` port's select fanout), -102.75 ps before the final stage's threshold swaps, hold -27.9 ps in shift at FF (one endpoint, `ring_rst` synchronizer); top on the lane's tree views (flow constraints, not routed in detail): -305.27 ps placed, -272.48 ps after the tree (r34), -156.91 ps on its global routes without repair (r36, r37), -214.07 ps and -194.65 ps after two forms of the repair's buffering (r36, r37); earlier RTL: r28's whole top sign-off after routing (484fb1f): setup -0.95455 ns, hold -0.2634 ns in func and -0.3177 ns in shift, with hold not repaired at the top | r28, r34, r35, r36, r37 |
 | ring clock, TCK | 4 ns, 20 ns | lane: met in sign-off; top: `ring_out_data` -452 ps at SS in the flat analysis, TCK paths met | r18, r26 (`scripts/flat_timing.py`) |
 | modes | func, shift, capture, bist | one SDC set per mode and level; `signoff --early` in CI at both levels; the lane's whole sign-off times all four | CI, r18 |
 | grow mix throughput | at most 1,500 cycles per 1,000 passes | 1,375 | bench (fn33), `test=workload` |
@@ -50,7 +51,7 @@ of commit 281dcb8).
 | lane utilization | 54% | 58.2% in the routed lane of r35, where `scripts/check_floorplan.py` allows 54% +/- 3 (fails); 55% placed (r33; 54.9% by `scripts/check_floorplan.py` in the CI dry run of commit 9a6d5b0); 54.0% placed (r02); 57.6% routed (r18) | r02, r18, r33, r35 |
 | top channels | at most 12 um | 11.34 um, with rows only in the control-fence band | r05, r19 |
 | SLVT share | at most 28% of cells | lane 19.0% in r35's final netlist, after 2,939 threshold swaps (16.5% before), top 11.5% in r28's final netlist (`scripts/check_slvt.py`) | r28, r35 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (r35, sign-off `routing` passes, `scripts/check_floorplan.py`); top routed on M2-M7 with nothing on M8, grid M7-M9 (r28), and globally routed on M2-M7 with M8 at no capacity (r36) | r28, r35, r36 |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 power | lane routed on M1-M6 (r35, sign-off `routing` passes, `scripts/check_floorplan.py`); top routed on M2-M7 with nothing on M8, grid M7-M9 (r28), and globally routed on M2-M7 with M8 at no capacity (r36, r37) | r28, r35, r36, r37 |
 | static IR drop | lane 0.6%, top 1.8% per rail, func and shift | lane func: sign-off `ir` fails at VDD 0.848% and VSS 0.722% at 70.5 mW, at six nodes of one row end beside the top SRAM, every other node passing (r35; r18 passed); lane shift: VDD 0.443%, VSS 0.484% on r35's routed lane (`scripts/shift_drop.py`); top func: sign-off `ir` on r28 reads VDD 3.669% and VSS 22.758%; top shift (`scripts/shift_drop.py`, 224.9 mW): VDD 1.711%, VSS 4.050%. The top's VSS misses lie on the first row above the lanes, whose VSS rail had no via to the straps (fixed in `flow/top/pdn.tcl` from r29 on); on r29's tree database (not routed, placement parasitics) the shift analysis reads VDD 1.726% and VSS 1.725% (both pass) | r28, r29, r35 |
 | scan chains | 12 a lane, 8 at the top, within 2% | mended RTL: lane 12 chains of 1,162 to 1,163 flops, chain file agrees with r35's routed database; top 8 chains of 12,810 flops each with 73 lockups (r34, r36), not routed in detail; earlier RTL: top 8 chains of 12,249 flops each with 73 lockups, chain file agrees with r28's routed database (`scripts/check_chains.py`) | r28, r34, r35, r36 |
 | placed cells | about 210,000 | lane 115,750 in r35's final netlist (`scripts/check_slvt.py` count), 117,953 routed in r07; top 138,354 instances after its clock tree (r15); about 850,000 at six lanes | r07, r15, r35 |
@@ -80,16 +81,20 @@ Closed in this state of the repository:
 
 Open (figures in `signoff/pending` and `runs/`):
 
-* Top timing and global route of the mended RTL (r34, r36, `runs/r36_top.rst`). Across the lane row
+* Top timing and routes of the mended RTL (r34, r36, r37, `runs/r37_top.rst`). Across the lane row
   only the channels' fence band has rows, so the repeaters that a repair puts over the lanes are
   moved to the bands and every crossing is one wire of about 310 um. Placed, the top misses by
   -305.27 ps and by -272.48 ps after the tree's repair (r34), led by paths from the north band or
   a lane's control fence to lane 5's pins. Global routing now ends without overflow, since M5 and
   M7 keep the same 15% reserve as the horizontal layers (r34 left five gcells inside lane 2's east
-  edge). On the global routes the top reads -156.91 ps before repair; the repair's long-wire
-  buffering took it to -214.07 ps with 2,150 repeaters moved from over the lanes to the band
-  edges, and its setup repair stopped in the router (GRT-0703). The hook now keeps crossings whole
-  and removes no buffers inside the incremental route; that has not run to the end. Earlier RTL:
+  edge). On the global routes the top reads -156.91 ps without repair (r36, r37). A repair
+  after global routing split the crossings and took setup to -214.07 ps with 2,150 repeaters moved
+  from over the lanes to the band edges, then stopped in the router (GRT-0703, r36); with the
+  crossings kept whole it read -194.65 ps for 270 fewer slew and capacitance violators (r37). The
+  global route stage therefore only reports (`flow/top/grt_report.tcl`), and the repair hook
+  (`flow/top/grt_repair.tcl`) stays in the tree outside the build; it runs at commit 971dada. The
+  detailed route converges slowly: 169,251 violations after its first pass and 26,564 after its
+  fifth (r37), against 105,588 and 523 for r28's earlier RTL. Earlier RTL:
   r30 read -364.10 ps placed and -822.89 ps on its global routes (-547.89 ps with resistance-aware
   layer assignment, now in the flow); a trial with a stop copy for each band (r32) was not kept.
 * The lane's sign-off misses (r35, `runs/r35_lane.rst`): setup -36.17 ps at SS on the `in_sel`
