@@ -59,10 +59,51 @@ second pass and 2,309 after its fourth:
 
 .. code-block:: text
 
-   pass           0        1        2        3        4
-   violations     169,251  97,344   98,200   39,682   26,564
-   elapsed        0:41     0:53     0:37     0:38     0:26
+   pass           0        1        2        3        4        5
+   violations     169,251  97,344   98,200   39,682   26,564   20,702
+   elapsed        0:41     0:53     0:37     0:38     0:26     0:22
    [INFO DRT-0267] cpu time = 04:19:11, elapsed time = 00:26:08, memory = 29089.63 (MB), peak = 37670.58 (MB)
 
-The router reports no violation map before its end, so where the violations lie was not read.
-The route was still running when this record was written.
+Where the violations lie
+------------------------
+
+The router wrote its violation report after pass 5 (``5_route_drc.rpt-5.rpt``, 20,702 entries,
+ORFS's report step of 5). ``scripts/drc_map.py`` draws it over the die, with the six lanes in grey:
+
+.. image:: r37_top_drc5.png
+   :width: 745
+
+All but two lie in two clusters at the strip's centre, on M2 to M4, and none inside the lane row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - violations
+     - leading kinds
+     - nets of
+   * - south band, x 483 to 958 um, most at y 25 to 50 um
+     - 12,439
+     - EOL keep-out 5,253, shorts 3,473, spacing 1,438 (M2 5,139, M3 3,212, M4 2,552)
+     - ``u_egress_merge`` (the merge root and its output registers), egress ports
+   * - north band, x 500 to 850 um, just above the lane row
+     - 8,261
+     - EOL keep-out 3,563, shorts 2,298, end-of-line 794 (M2 2,485, M3 2,234, M4 2,038)
+     - ``u_recirc`` (FIFO), the recirculated path to the lanes, ``u_broadcast``
+
+Cell area over bin area in 50 by 25 um bins of the global route database (``5_1_grt.odb``, read
+by ``scripts/bin_density.tcl``) puts the densest bins of the strip in those clusters: 62 to 71.5% at
+x 600 to 800 um of the north band, 53 to 56% at x 650 to 850 um and y 25 to 50 um of the south
+band, while no bin outside x 550 to 900 um holds more than 30.1%. The global route saw no overflow there, since its gcells count tracks and not the pin
+access and end-of-line rules of M2 to M4 among dense mux and register cells. The cause is
+therefore the density of pins at the two merge points, where the egress merge's root and the
+recirculation FIFO sit with their repeaters, and not the crossings of the lane row. A
+cell-by-cell comparison with r28, whose route converged, was not possible, since its database
+was overwritten by later runs.
+
+The next run should lower the cell density of those two areas before placement (partial
+placement blockages or padding of the merge root's and the FIFO's cells), and read the router's
+first report again before committing hours to a full route.
+
+The route was still running when this record was written: 16,728 violations after pass 6
+(19 minutes for that pass).

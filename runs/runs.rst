@@ -392,6 +392,6 @@ Runs
      - -104.0 (b); -120.2 (a)
      - not repaired
      - 0 (after 22 extra rounds)
-     - 26,564 after the detailed route's fifth pass (still running when recorded)
+     - 16,728 after the detailed route's seventh pass (pass 6), in two clusters at the bands' centres (still running when recorded)
      - as r34
      - r37_top.rst
