@@ -106,8 +106,8 @@ export HSE_POST_REPAIR_TCL = $(HSE_FLOW_DIR)/top/evict.tcl
 
 # GLOBAL ROUTE
 # The stock repair after global routing would repair hold as well (see HSE_HOLD_REPAIR), so it is
-# off, and the global route stage's own hook (flow/top/grt_repair.tcl, given by flow/flow.mk)
-# repairs slew, capacitance and setup on the global routes.
+# off. The global route stage's own hook (given by flow/flow.mk) reports the global routes and
+# repairs nothing.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Layer assignment weighs each layer's resistance, so that long nets take the upper layers. On run
 # r30's tree database the recirculation bus's crossing to its FIFO was a 119 fF net of 1.24 ns
