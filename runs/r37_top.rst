@@ -59,10 +59,10 @@ second pass and 2,309 after its fourth:
 
 .. code-block:: text
 
-   pass           0        1        2        3        4        5
-   violations     169,251  97,344   98,200   39,682   26,564   20,702
-   elapsed        0:41     0:53     0:37     0:38     0:26     0:22
-   [INFO DRT-0267] cpu time = 04:19:11, elapsed time = 00:26:08, memory = 29089.63 (MB), peak = 37670.58 (MB)
+   pass           0        1        2        3        4        5        6        7        8        9
+   violations     169,251  97,344   98,200   39,682   26,564   20,702   16,728   14,471   12,707   10,759
+   elapsed        0:41     0:53     0:37     0:38     0:26     0:22     0:19     0:20     0:19     0:24
+   [INFO DRT-0267] cpu time = 02:37:51, elapsed time = 00:24:22, memory = 26809.84 (MB), peak = 37670.58 (MB)
 
 Where the violations lie
 ------------------------
@@ -105,5 +105,8 @@ The next run should lower the cell density of those two areas before placement (
 placement blockages or padding of the merge root's and the FIFO's cells), and read the router's
 first report again before committing hours to a full route.
 
-The route was still running when this record was written: 16,728 violations after pass 6
-(19 minutes for that pass).
+From pass 5 on each pass removed only 12 to 18% of what was left, at about 20 minutes a pass, so
+the route would have needed many more hours. It was stopped during pass 10, after 5 h 20 min,
+to give the machine to a CI run: a CI run beside it had been stopped by the out-of-memory killer
+in its mutant step. No 5_route.odb was written, so the top has no routed database of the mended
+RTL, and neither its final stage nor its sign-off ran.

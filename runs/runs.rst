@@ -392,6 +392,6 @@ Runs
      - -104.0 (b); -120.2 (a)
      - not repaired
      - 0 (after 22 extra rounds)
-     - 16,728 after the detailed route's seventh pass (pass 6), in two clusters at the bands' centres (still running when recorded)
+     - 10,759 after the detailed route's tenth pass (pass 9), in two clusters at the bands' centres; stopped in pass 10, no routed database
      - as r34
      - r37_top.rst

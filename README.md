@@ -25,10 +25,10 @@ with threshold swaps on the routed database and signed off whole (r35): `SIGNOFF
 slack, electrical`. The top of
 that RTL, on lane views from r33's tree, is globally routed without overflow and left unrepaired
 (r37, -156.91 ps on the global routes), since each repair hook tried after global routing either
-stopped the router (r36) or lost setup (r37). Its detailed route had 16,728 violations left after
-seven passes when this was written, nearly all on M2 to M4 in two clusters of dense cells at the
-bands' centres, the egress merge's root and the recirculation FIFO (r37), so no top sign-off covers
-the mended RTL yet. The top's
+stopped the router (r36) or lost setup (r37). Its detailed route still had 10,759 violations after
+ten passes (5 h 20 min) and was stopped, with nearly all of them on M2 to M4 in two clusters of
+dense cells at the bands' centres, the egress merge's root and the recirculation FIFO (r37). The
+mended RTL's top therefore has no routed database, and no top sign-off covers it. The top's
 routed database and whole sign-off in the table below (r28, commit 484fb1f) are of the RTL before
 the mends: 18 checks pass, and setup (-0.95455 ns), hold and slews (not repaired at the top), clock
 and port skew, drop, DRC (two grid vias), size, rtl and levels miss. The design is four to five
@@ -95,8 +95,8 @@ Open (figures in `signoff/pending` and `runs/`):
   crossings kept whole it read -194.65 ps for 270 fewer slew and capacitance violators (r37). The
   global route stage therefore only reports (`flow/top/grt_report.tcl`), and the repair hook
   (`flow/top/grt_repair.tcl`) stays in the tree outside the build; it runs at commit 971dada. The
-  detailed route converges slowly: 169,251 violations after its first pass and 16,728 after its
-  seventh (r37), against 105,588 and 30 for r28's earlier RTL. Its report after pass 5 puts them
+  detailed route converges slowly: 169,251 violations after its first pass and 10,759 after its
+  tenth, when it was stopped (r37), against 105,588 and 16 for r28's earlier RTL. Its report after pass 5 puts them
   in the bands' centres, at the egress merge's root and the recirculation FIFO, where cells fill
   up to 72% of the area. Lowering the density there before placement is the next step. Earlier RTL:
   r30 read -364.10 ps placed and -822.89 ps on its global routes (-547.89 ps with resistance-aware
