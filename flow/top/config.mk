@@ -51,7 +51,11 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HSE_FLOW_DIR)/top/fastroute.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.60
+# The placer packs cells up to this density where their nets pull them together. At 0.60 the egress
+# merge's root and the recirculation FIFO filled 53 to 72% of their bins after repair, and the
+# detailed route did not converge on M2 to M4 there, while bins of at most 30% routed clean (run
+# r37). The top's cells need 9% of the free area.
+export PLACE_DENSITY = 0.35
 # Timing-driven placement stops in its rebuffering of the scan_en port net (RSZ-2008, wire step
 # options empty), whose 15,000 loads span the strip. The top is placed by wirelength, and the
 # resizer step repairs the nets after it.

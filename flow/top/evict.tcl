@@ -45,6 +45,7 @@ foreach region [$block getRegions] {
 
 set moved 0
 set joined 0
+array unset evicted
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
@@ -121,12 +122,31 @@ foreach inst [$block getInsts] {
     }
   }
   set south [expr {$votes < 0 || ($votes == 0 && $centre_y - $bottom < $top - $centre_y)}]
-  if {$south} {
-    $inst setLocation $x [expr {$bottom - $height}]
-  } else {
-    $inst setLocation $x $top
-  }
+  lappend evicted($south) [list $x $inst]
   incr moved
+}
+
+# The moved cells are dealt over the band's rows in turn, west to east. Set on the band's edge row,
+# the legalizer piled them into the first 11 um of the north band at up to 69% of the area (trial
+# placement of run r38), the strip where detailed routing had not converged on M2 to M4 (run r37).
+set core [$block getCoreArea]
+foreach south {0 1} {
+  if {![info exists evicted($south)]} {
+    continue
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $evicted($south)] {
+    lassign $entry x inst
+    set height [[$inst getMaster] getHeight]
+    if {$south} {
+      set rows [expr {max(1, ($bottom - [$core yMin]) / $height - 1)}]
+      $inst setLocation $x [expr {$bottom - $height * (1 + $index % $rows)}]
+    } else {
+      set rows [expr {max(1, ([$core yMax] - $top) / $height - 1)}]
+      $inst setLocation $x [expr {$top + $height * ($index % $rows)}]
+    }
+    incr index
+  }
 }
 utl::info FLW 942 "Moved $moved cells from over the lane row to the bands, and $joined into the control fences."
 
