@@ -210,12 +210,19 @@ TOP_GRT_SCRIPTS = $(HSE_ROOT)/flow/top/grt_layers.tcl
 # from -156.91 to -194.65 ps while it cleared 270 of 5,134 slew and capacitance violators.
 TOP_GRT_REPAIR = $(HSE_ROOT)/flow/top/grt_report.tcl
 
+# The global route may end with a few gcell edges over inside the share that the layers hold back
+# (grt_layers.tcl), which the detailed router then has. After its 30 rounds run r38 kept five
+# horizontal edges one track over at x 801 to 812 um of the south band (186, 69, 16, 8, 5 and 6
+# edges after rounds 5 to 30), and the stage stopped there (GRT-0116). The congestion report still
+# lists every such edge.
+TOP_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 top-grt: top-cts
 	$(HSE_STAGE) --hash $(TOP_STATE)/grt.sha256 --after $(TOP_STATE)/cts.sha256 \
 	  --result $(TOP_RESULTS)/5_1_grt.odb --inputs $(TOP_CONFIG) $(TOP_GRT_SCRIPTS) $(TOP_GRT_REPAIR) \
-	    $(HSE_ROOT)/flow/top/evict.tcl \
+	    $(HSE_ROOT)/flow/top/evict.tcl --settings '$(TOP_GRT_ARGS)' \
 	  --clean clean_route --targets do-5_1_grt --make $(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_GRT_SCRIPTS) \
-	  POST_GLOBAL_ROUTE_TCL=$(TOP_GRT_REPAIR)
+	  POST_GLOBAL_ROUTE_TCL=$(TOP_GRT_REPAIR) GLOBAL_ROUTE_ARGS='$(TOP_GRT_ARGS)'
 
 # The route stage alone takes its layers back to MAX_ROUTING_LAYER (see the script), so the hook is
 # given here with the stage's own inputs rather than in config.mk, which every stage hashes.

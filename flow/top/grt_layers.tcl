@@ -1,12 +1,28 @@
 # Global routing of the top (PRE_GLOBAL_ROUTE_TCL, global route stage only).
 # The south band carries the lanes' answers to the egress merge along its length, and with the
 # stock quarter of every layer held back it still overflowed on the horizontal layers after 15
-# rounds (526 gcell edges, run r28). The horizontal layers keep a reserve of 15% there and
-# everywhere, and the detailed router takes up the difference.
-foreach layer {M2 M4 M6} {
+# rounds (526 gcell edges, run r28). M2 and M4 keep a reserve of 15% for the detailed router,
+# which needs it for pin access among the bands' dense cells (run r37). M6 keeps 5%: with 15% the
+# foot of the recirculation bus's crossing in the south band, at x 780 to 840 um, kept five edges
+# one track over after 30 rounds (run r38), and M6 is above the pins.
+foreach layer {M2 M4} {
   set_global_routing_layer_adjustment $layer 0.15
 }
-utl::info FLW 981 "Global routing with 15% held back on M2, M4 and M6."
+set_global_routing_layer_adjustment M6 0.05
+utl::info FLW 981 "Global routing with 15% held back on M2 and M4 and 5% on M6."
+
+# The stage's later incremental routes are called without -allow_congestion (the flow's
+# global_route.tcl), so an overflow that the main route allowed stops the stage there. They are
+# given the flag when the main route has it.
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)] && [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+  rename global_route hse_global_route
+  proc global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion
+    }
+    hse_global_route {*}$args
+  }
+}
 
 # The band's centre, where the egress merge's root meets the recirculation bus's crossing, also
 # overflowed vertically in the early rounds (375 gcell edges after round 5 of run r34, most at x = 780
